@@ -1,0 +1,55 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+VIEWER := openroad
+
+# Pinned per run; THREADS=4 when two runs go side by side.
+THREADS ?= 8
+
+# SYNTHESIS
+# The script reads its settings from the exported SYNTH_* variables. Constraints
+# that source the sign-off helper need its folder readable.
+run_synth = TMPDIR=/tmp $(SYNTH) tools/synth.tcl > $(1) 2>&1 && grep -h "FLOW-040\|PROOF-001" $(1)
+
+# LAYOUT
+# $(1): stage script, $(2): log
+run_pnr = $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# PICTURES
+run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# EQUIVALENCE
+# The checker refuses inputs in its working folder and paths through links, so
+# each job runs in the real build folder with its inputs one folder below.
+# $(1): job folder (real path), $(2): log
+run_equiv = cd $(1) && $(EQUIV) --config job.yaml > $(2) 2>&1; status=$$?; tail -3 $(2); exit $$status
+
+# Job for a netlist against the reference, both under in/, guided by the
+# synthesis stages. Scan inputs are held at 0, so the check is of the function.
+# $(1): job folder, $(2): top, $(3): clocks, $(4): libraries
+define write_equiv_job
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(foreach lib,$(4),'$(lib)')))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(strip $(3)))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; } > $(1)/job.yaml
+endef
+comma := ,
+
+# Reference for the checker: the RTL as word-level cells. Once the chains are
+# stitched, $(4) removes the scan outputs (--remove-port), which the RTL ties low.
+# $(1): top, $(2): output, $(3): sources, $(4): extra options, $(5): libraries
+run_reference = TMPDIR=/tmp $(SYNTH) ref --top $(1) -o $(2) --findings $(2).findings \
+	$(foreach lib,$(5),--lib $(lib)) --threads $(THREADS) $(4) $(3)
