@@ -1,0 +1,53 @@
+// Core-side configuration: takes the ring's holding register after its update toggle has crossed.
+module aln_config
+  import aln_pkg::*;
+(
+  input  logic      clk,
+  input  logic      rst_n,           // synchronized core reset
+  input  logic      scan_en,
+  input  ring_cfg_t holding,         // ring clock domain, stable while the toggle crosses
+  input  logic      update_toggle,   // ring clock domain
+  output ring_cfg_t pending          // taken by the rasterizer at the start of each clip
+);
+
+  // TOGGLE CROSSING
+  logic toggle_sync;
+  logic toggle_seen;
+  logic update;
+
+  aln_sync u_toggle_sync (
+    .clk      (clk),
+    .async_in (update_toggle),
+    .sync_out (toggle_sync)
+  );
+
+  // Reset leaves the seen toggle inverted, so the core copies the holding register
+  // once right after reset and takes whatever the ring holds.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      toggle_seen <= ~toggle_sync;
+    else
+      toggle_seen <= toggle_sync;
+  end
+
+  assign update = toggle_sync ^ toggle_seen;
+
+  // PENDING CONFIGURATION
+  logic pending_clk;
+
+  aln_clock_gate u_pending_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (update),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (!rst_n)
+      pending <= RING_DEFAULT;
+    else
+      pending <= holding;
+  end
+
+endmodule
