@@ -1,0 +1,10 @@
+source flow/aln_tile/setup.tcl
+
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output, which hides hold misses at the top.
+read_db $build/3_place.odb
+source flow/common/corners.tcl
+read_sdc $::env(VIEW_SDC)
+source flow/common/rc.tcl
+estimate_parasitics -placement
+write_timing_model -library_name aln_tile_$::env(CORNERS) $build/aln_tile_$::env(CORNERS).lib
