@@ -5,9 +5,6 @@ SIM := poppy
 EQUIV := eqcheck
 VIEWER := openroad
 
-# Pinned per run; THREADS=4 when two runs go side by side.
-THREADS ?= 8
-
 # SYNTHESIS
 # The script reads its settings from the exported SYNTH_* variables. Constraints
 # that source the sign-off helper need its folder readable.
@@ -26,9 +23,16 @@ run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_init -n
 # $(1): job folder (real path), $(2): log
 run_equiv = cd $(1) && $(EQUIV) --config job.yaml > $(2) 2>&1; status=$$?; tail -3 $(2); exit $$status
 
+# Reference for the checker: the RTL as word-level cells. Once the chains are
+# stitched, $(4) removes the scan outputs (--remove-port), which the RTL ties low.
+# $(1): top, $(2): output, $(3): sources, $(4): extra options, $(5): libraries
+run_reference = TMPDIR=/tmp $(SYNTH) ref --top $(1) -o $(2) --findings $(2).findings \
+	$(foreach lib,$(5),--lib $(lib)) --threads $(THREADS) $(4) $(3)
+
 # Job for a netlist against the reference, both under in/, guided by the
 # synthesis stages. Scan inputs are held at 0, so the check is of the function.
 # $(1): job folder, $(2): top, $(3): clocks, $(4): libraries
+comma := ,
 define write_equiv_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -46,10 +50,28 @@ define write_equiv_job
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: report.json"; } > $(1)/job.yaml
 endef
-comma := ,
 
-# Reference for the checker: the RTL as word-level cells. Once the chains are
-# stitched, $(4) removes the scan outputs (--remove-port), which the RTL ties low.
-# $(1): top, $(2): output, $(3): sources, $(4): extra options, $(5): libraries
-run_reference = TMPDIR=/tmp $(SYNTH) ref --top $(1) -o $(2) --findings $(2).findings \
-	$(foreach lib,$(5),--lib $(lib)) --threads $(THREADS) $(4) $(3)
+# TILE EQUIVALENCE
+# The synthesized netlist against the RTL. Only exit 0 of the checker passes.
+TILE_EQUIV = $(shell mkdir -p $(TILE) && realpath $(TILE))/equiv
+.PHONY: aln_tile-equiv aln_tile-equiv-place
+aln_tile-equiv: $(TILE_NETLIST)
+	rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
+	$(call run_reference,aln_tile,$(TILE_EQUIV)/in/reference.v,$(TILE_RTL),$(addprefix -G,$(TILE_PARAMETERS)),$(LIB_FILES_SLOW))
+	cp $(TILE_NETLIST) $(TILE_EQUIV)/in/netlist.v
+	cp -r $(TILE_SYNTH)/stages $(TILE_EQUIV)/in/stages
+	$(call write_equiv_job,$(TILE_EQUIV),aln_tile,core_clk,$(LIB_FILES_SLOW))
+	$(call run_equiv,$(TILE_EQUIV),$(TILE_EQUIV)/equiv.log)
+
+# The placed netlist carries the stitched chains: its scan outputs come off a copy
+# of it and off the reference, and the scan enable is held at 0.
+aln_tile-equiv-place: export NETLIST_DB = $(TILE)/3_place.odb
+aln_tile-equiv-place: export NETLIST_FILE = $(TILE_EQUIV)/in/netlist.v
+aln_tile-equiv-place: export NETLIST_DROP_PORTS = scan_out[0] scan_out[1]
+aln_tile-equiv-place: $(TILE)/3_place.odb $(TILE_NETLIST)
+	rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
+	$(call run_reference,aln_tile,$(TILE_EQUIV)/in/reference.v,$(TILE_RTL),$(addprefix -G,$(TILE_PARAMETERS)) --remove-port scan_out,$(LIB_FILES_SLOW))
+	$(call run_pnr,flow/common/netlist.tcl,$(TILE_EQUIV)/netlist.log)
+	cp -r $(TILE_SYNTH)/stages $(TILE_EQUIV)/in/stages
+	$(call write_equiv_job,$(TILE_EQUIV),aln_tile,core_clk,$(LIB_FILES_SLOW))
+	$(call run_equiv,$(TILE_EQUIV),$(TILE_EQUIV)/equiv.log)
