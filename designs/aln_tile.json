@@ -1,0 +1,68 @@
+{
+  "top": "aln_tile",
+  "files": [
+    "rtl/aln_pkg.sv",
+    "rtl/aln_clock_gate.sv",
+    "rtl/aln_lag.sv",
+    "rtl/aln_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "aln_tb",
+    "files": [
+      "rtl/aln_blur.sv",
+      "rtl/aln_broadcast_stage.sv",
+      "rtl/aln_config.sv",
+      "rtl/aln_divider.sv",
+      "rtl/aln_feeder.sv",
+      "rtl/aln_image_writer.sv",
+      "rtl/aln_peak_fit.sv",
+      "rtl/aln_pingpong.sv",
+      "rtl/aln_rasterizer.sv",
+      "rtl/aln_reset_sync.sv",
+      "rtl/aln_ring.sv",
+      "rtl/aln_sram.sv",
+      "rtl/aln_sync.sv",
+      "rtl/aln_top.sv",
+      "rtl/aln_unload.sv",
+      "tb/aln_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/aln_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/aln_tile.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,582 @@
+import shutil
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import aln_model as model  # noqa: E402
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+PACKAGE = ROOT / "rtl" / "aln_pkg.sv"
+COMMAND = "python3 model/gen_cases.py"
+
+# PLAN WORD LAYOUT
+PLAN_WORDS = 80
+PLAN_CLIP_START = 16
+PLAN_ACTION = 48
+MAX_CLIPS = 32
+NONE = 0xFFFF
+
+# ACTIONS BEFORE A CLIP'S FIRST RECTANGLE
+LOAD = 1                  # shift a configuration word and pulse cfg_load
+RING_RESET = 2            # ring reset alone
+RING_RESET_LOAD = 3       # ring reset, cfg_load high on the first ring clock after it
+RING_RESET_SHIFT = 4      # ring reset, shift from the first ring clock after it, then cfg_load
+
+IDENTITY = model.Config((4095, 0, 0, 0), 0xFF)
+U = model.SUBPIXELS
+
+
+class Random:
+    """SplitMix64, so that every platform draws the same numbers."""
+
+    def __init__(self, seed):
+        self.state = seed & (2**64 - 1)
+
+    def next(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & (2**64 - 1)
+        value = self.state
+        value = ((value ^ (value >> 30)) * 0xBF58476D1CE4E5B9) & (2**64 - 1)
+        value = ((value ^ (value >> 27)) * 0x94D049BB133111EB) & (2**64 - 1)
+        return value ^ (value >> 31)
+
+    def integer(self, low, high):
+        return low + self.next() % (high - low + 1)
+
+    def shuffle(self, items):
+        for index in range(len(items) - 1, 0, -1):
+            other = self.integer(0, index)
+            items[index], items[other] = items[other], items[index]
+
+    def noise(self, spread, shape):
+        total = np.zeros(shape, dtype=np.int64)
+        for _ in range(3):
+            draw = [self.integer(-spread, spread) for _ in range(shape[0] * shape[1])]
+            total += np.array(draw, dtype=np.int64).reshape(shape)
+        return total
+
+
+# LAYOUTS
+
+def separated(rect, placed, spacing):
+    x0, x1, y0, y1 = rect
+    for a0, a1, b0, b1 in placed:
+        if x0 < a1 + spacing and a0 < x1 + spacing and y0 < b1 + spacing and b0 < y1 + spacing:
+            return False
+    return True
+
+
+def make_layout(rng, lines, vias, region=(-320, 1360)):
+    """Non-overlapping wires and vias in clip coordinates, over the clip and its surroundings."""
+    low, high = region
+    placed = []
+    for _ in range(lines * 6):
+        if sum(1 for r in placed if r[1] - r[0] > 64 or r[3] - r[2] > 64) >= lines:
+            break
+        width = rng.integer(16, 48)
+        length = rng.integer(96, 880)
+        if rng.integer(0, 1):
+            x0 = rng.integer(low, high - length)
+            y0 = rng.integer(low, high - width)
+            rect = (x0, x0 + length, y0, y0 + width)
+        else:
+            x0 = rng.integer(low, high - width)
+            y0 = rng.integer(low, high - length)
+            rect = (x0, x0 + width, y0, y0 + length)
+        if separated(rect, placed, 12):
+            placed.append(rect)
+    for _ in range(vias * 6):
+        if sum(1 for r in placed if r[1] - r[0] <= 64 and r[3] - r[2] <= 64) >= vias:
+            break
+        side = rng.integer(20, 44)
+        x0 = rng.integer(low, high - side)
+        y0 = rng.integer(low, high - side)
+        rect = (x0, x0 + side, y0, y0 + side)
+        if separated(rect, placed, 12):
+            placed.append(rect)
+    return placed
+
+
+def touches_clip(rect):
+    x0, x1, y0, y1 = rect
+    return x0 < model.CLIP_PX * U and x1 > 0 and y0 < model.CLIP_PX * U and y1 > 0
+
+
+def clip_rects(rng, layout, outside=2):
+    """The rectangles that a geometry engine sends for the clip, in its own order."""
+    inside = [r for r in layout if touches_clip(r)]
+    near = [r for r in layout if not touches_clip(r)][:outside]
+    rects = inside + near
+    rng.shuffle(rects)
+    return rects
+
+
+def rect_words(rects, spare=None):
+    words = []
+    for index, rect in enumerate(rects):
+        bits = 0 if spare is None else spare[index % len(spare)]
+        words.append(model.encode_rect(*rect, last=index == len(rects) - 1, spare=bits))
+    return words
+
+
+# IMAGES
+
+def shifted_image(rng, layout, lag, fraction, background=40, gain=170, spread=4, invert=False):
+    """Acquired window: the blurred layout moved by the lag, with noise."""
+    dx, dy = lag
+    fx, fy = fraction
+    moved = [(x0 + dx * U + fx, x1 + dx * U + fx, y0 + dy * U + fy, y1 + dy * U + fy)
+             for x0, x1, y0, y1 in layout]
+    coverage = model.rasterize(moved, model.WINDOW_PX, model.WINDOW_PX)
+    blurred = model.blur(coverage, model.DEFAULT_CONFIG.coefs)
+    signal = (blurred * gain) >> 8
+    image = (255 - background - signal) if invert else (background + signal)
+    image = image + rng.noise(spread, image.shape)
+    return np.clip(image, 0, 255)
+
+
+def random_image(rng, low=1, high=255):
+    draw = [rng.integer(low, high) for _ in range(model.WINDOW_PX * model.WINDOW_PX)]
+    return np.array(draw, dtype=np.int64).reshape(model.WINDOW_PX, model.WINDOW_PX)
+
+
+# TEST CASES
+
+class Case:
+    def __init__(self, name, lags_h, stalls=(0, 0, 0)):
+        self.name = name
+        self.lags_h = lags_h
+        self.stalls = stalls
+        self.clips = []
+        self.configs = []
+        self.segment_start = None
+        self.reset_window = NONE
+        self.reset_beat = NONE
+        self.hold_clip = NONE
+        self.hold_rects = NONE
+
+    def config(self, config):
+        if config not in self.configs:
+            self.configs.append(config)
+        return self.configs.index(config)
+
+    def clip(self, rects_or_words, image, action=None, words=False):
+        entry = {
+            "words": rects_or_words if words else rect_words(rects_or_words),
+            "image": image,
+            "action": action,
+        }
+        self.clips.append(entry)
+        return len(self.clips) - 1
+
+    def start_segment(self):
+        """Clips from here on follow a core reset."""
+        self.segment_start = len(self.clips)
+
+    def apply(self, ring, core, action):
+        """The ring traffic of an action, as the testbench sends it, seen by the core after every ring clock."""
+        def clock(cfg_in, cfg_load):
+            ring.clock(cfg_in, cfg_load)
+            core.settle()
+
+        kind, target = action
+        if kind != LOAD:
+            ring.reset()
+            core.settle()
+        if kind == RING_RESET_LOAD:
+            clock(0, 1)
+        if kind in (LOAD, RING_RESET_SHIFT):
+            word = self.configs[target].pack()
+            for index in range(model.RING_BITS):
+                clock((word >> index) & 1, 0)
+            clock(0, 1)
+        clock(0, 0)
+
+    def evaluate(self):
+        ring = model.Ring()
+        core = model.CoreConfig(ring)
+        ring.clock(0, 0)
+        core.settle()
+        results = []
+        seq = 0
+        for index, clip in enumerate(self.clips):
+            if index == self.segment_start:
+                core.core_reset()
+                seq = 0
+            if clip["action"] is not None:
+                self.apply(ring, core, clip["action"])
+            config = core.start_clip()
+            rects = [model.decode_rect(word)[0] for word in clip["words"]]
+            result = model.clip_result(rects, clip["image"], config, self.lags_h)
+            clip["config"] = config
+            clip["result"] = result
+            clip["updates"] = model.word_updates(rects)
+            results.append(result.word(seq))
+            seq += 1
+        return results
+
+    def action_word(self, action):
+        if action is None:
+            return 0
+        kind, target = action
+        return (kind << 8) | (target or 0)
+
+    def write(self):
+        if len(self.clips) > MAX_CLIPS:
+            raise ValueError(f"{self.name}: too many clips")
+        results = self.evaluate()
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        rects = []
+        starts = []
+        for clip in self.clips:
+            starts.append(len(rects))
+            rects.extend(clip["words"])
+        beats = []
+        for clip in self.clips:
+            beats.extend(model.window_beats(clip["image"]))
+        segment = len(self.clips) if self.segment_start is None else self.segment_start
+
+        plan = [0] * PLAN_WORDS
+        plan[0:11] = [len(self.clips), len(self.clips), len(self.configs), len(results), len(rects),
+                      segment, segment, self.reset_window, self.reset_beat, self.hold_clip,
+                      self.hold_rects]
+        plan[11:14] = list(self.stalls)
+        for index, clip in enumerate(self.clips):
+            plan[PLAN_CLIP_START + index] = starts[index]
+            plan[PLAN_ACTION + index] = self.action_word(clip["action"])
+
+        write_hex(folder / "plan.hex", plan, 8)
+        write_hex(folder / "rects.hex", rects, 16)
+        write_hex(folder / "image.hex", beats, 32)
+        write_hex(folder / "config.hex", [c.pack() for c in self.configs], 14)
+        write_hex(folder / "expect.hex", results, 16)
+        return results
+
+    def summary(self):
+        lines = []
+        for index, clip in enumerate(self.clips):
+            r = clip["result"]
+            lines.append(
+                f"  clip {index:2d}: rects {len(clip['words']):3d} updates {clip['updates']:4d} "
+                f"enables {clip['config'].tile_enable:02x} score {r.score:10d} "
+                f"lag ({r.dx:2d},{r.dy:2d}) q ({r.qx:4d},{r.qy:4d}) edges {int(r.edge_x)}{int(r.edge_y)}")
+        return "\n".join(lines)
+
+
+def write_hex(path, words, digits):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+
+
+def realistic_clip(rng, lags_h, lag, config=model.DEFAULT_CONFIG, lines=None, vias=None,
+                   expect_peak=True, invert=False):
+    """A layout clip and its acquired window whose peak lies at the given lag."""
+    for _ in range(200):
+        layout = make_layout(rng, lines or rng.integer(24, 44), vias or rng.integer(14, 30))
+        rects = clip_rects(rng, layout)
+        if not 20 <= len(rects) <= 64 or model.word_updates(rects) > 2200:
+            continue
+        fraction = (rng.integer(-7, 7), rng.integer(-7, 7))
+        image = shifted_image(rng, layout, lag, fraction, background=rng.integer(20, 60),
+                              gain=rng.integer(140, 200), invert=invert)
+        result = model.clip_result(rects, image, config, lags_h)
+        if not expect_peak or (result.dx, result.dy) == tuple(lag):
+            return rects, image
+    raise RuntimeError(f"no clip with its peak at {lag}")
+
+
+def interior_lag(rng, lags_h):
+    return (rng.integer(2, lags_h - 3), rng.integer(2, 13))
+
+
+# RUNS
+
+def case_workload(lags_h):
+    rng = Random(101)
+    case = Case("workload", lags_h)
+    means = []
+    for lines in (24, 44, 30, 40):
+        rects, image = realistic_clip(rng, lags_h, interior_lag(rng, lags_h), lines=lines)
+        means.append(model.template_mean(model.clip_template(rects, model.DEFAULT_CONFIG)))
+        case.clip(rects, image)
+    if any(a == b for a, b in zip(means, means[1:])):
+        raise RuntimeError("consecutive workload clips share a template mean")
+    return case
+
+
+def case_idle(lags_h):
+    return Case("idle", lags_h)
+
+
+def case_partial_load(lags_h):
+    rng = Random(202)
+    case = Case("partial_load", lags_h)
+    partial = model.Config(model.DEFAULT_CONFIG.coefs, 0x0F)
+    load = (LOAD, case.config(partial))
+    lags = [(5, 3), (9, 7), (lags_h - 4, 11)]
+    for index, lag in enumerate(lags):
+        rects, image = realistic_clip(rng, lags_h, lag, partial, expect_peak=lag[1] < 8)
+        case.clip(rects, image, load if index == 0 else None)
+    if not case.evaluate() or not case.clips[1]["result"].edge_y:
+        raise RuntimeError("partial load: the peak beside a disabled tile is not flagged")
+    return case
+
+
+def case_core_reset(lags_h):
+    rng = Random(303)
+    case = Case("core_reset", lags_h, stalls=(25, 25, 25))
+    held = model.Config((1500, 1020, 260, 18), 0xF7)
+    for index in range(5):
+        if index == 3:
+            case.start_segment()
+        lag = (6, 5) if index in (0, 3) else interior_lag(rng, lags_h)
+        rects, image = realistic_clip(rng, lags_h, lag, held, expect_peak=False)
+        case.clip(rects, image, (LOAD, case.config(held)) if index == 0 else None)
+    case.reset_window = 2
+    case.reset_beat = 150
+    case.hold_clip = 2
+    case.hold_rects = len(case.clips[2]["words"]) // 2
+    return case
+
+
+def case_ring_reset(lags_h):
+    rng = Random(404)
+    case = Case("ring_reset", lags_h, stalls=(0, 0, 30))
+    first = model.Config((1300, 1100, 270, 28), 0xF0)
+    third = model.Config((2000, 800, 220, 28), 0x3C)
+    # The load before clip 0 leaves the toggle at 0, so a toggle that flips twice on clip 1's reset shows.
+    actions = [(LOAD, case.config(first)), (RING_RESET_LOAD, None), (RING_RESET_SHIFT, case.config(third)),
+               (RING_RESET, None)]
+    lags = [(7, 10), (7, 10), (5, 4), interior_lag(rng, lags_h)]
+    for action, lag in zip(actions, lags):
+        rects, image = realistic_clip(rng, lags_h, lag, expect_peak=False)
+        case.clip(rects, image, action)
+    return case
+
+
+def case_backpressure(lags_h):
+    rng = Random(505)
+    case = Case("backpressure", lags_h)
+    for _ in range(4):
+        rects, image = realistic_clip(rng, lags_h, interior_lag(rng, lags_h))
+        case.clip(rects, image)
+    return case
+
+
+def case_config_change(lags_h):
+    rng = Random(606)
+    case = Case("config_change", lags_h, stalls=(30, 20, 20))
+    partial = model.Config(model.DEFAULT_CONFIG.coefs, 0x0F)
+    other = model.Config((1400, 1050, 250, 46), 0xFF)
+    none = model.Config(model.DEFAULT_CONFIG.coefs, 0x00)
+    actions = [None, (LOAD, case.config(partial)), (LOAD, case.config(other)), (LOAD, case.config(none))]
+    lags = [(8, 9), (4, 10), (10, 6), (6, 6)]
+    for action, lag in zip(actions, lags):
+        rects, image = realistic_clip(rng, lags_h, lag, expect_peak=False)
+        case.clip(rects, image, action)
+    case.evaluate()
+    if case.clips[3]["result"] != model.NO_TILE_RESULT:
+        raise RuntimeError("config change: the clip with no tile enabled is not the no-tile result")
+    return case
+
+
+def contacts(column, row, count, step=(0, 3)):
+    """count one-pixel contacts from (column, row), stepping in pixels."""
+    return [((column + k * step[0]) * U, (column + k * step[0] + 1) * U,
+             (row + k * step[1]) * U, (row + k * step[1] + 1) * U) for k in range(count)]
+
+
+def case_raster(lags_h):
+    rng = Random(707)
+    case = Case("raster", lags_h)
+    identity = (LOAD, case.config(IDENTITY))
+
+    # hazards: one word, one column, the same word at distances 1 to 3
+    word = [(80, 96, 32, 48), (80, 96, 96, 112)]
+    column = [(160, 176, 48, 64), (160, 176, 320, 336), (160, 176, 640, 656), (160, 176, 960, 976)]
+    distance = [(320, 336, 272, 288), (320, 336, 304, 320), (400, 416, 800, 816),
+                (320, 336, 336, 352), (480, 496, 80, 96), (500, 510, 544, 576),
+                (320, 336, 368, 384), (322, 330, 370, 380)]
+    block = [(480, 544, 160, 640), (531, 537, 626, 638), (482, 490, 162, 170), (500, 520, 400, 420)]
+    spread = contacts(40, 2, 20, (0, 3)) + contacts(41, 1, 20, (0, 3)) + contacts(50, 0, 16, (1, 4))
+
+    # outside the clip, zero area, and edges, ending on an empty rectangle
+    outside = [(-400, -16, 100, 300), (-50, 0, 100, 200), (1024, 1100, 300, 400), (1030, 16383, 0, 1024),
+               (100, 300, -300, 0), (100, 300, 1024, 1500), (-16384, -16383, -16384, 16383),
+               (-16384, 16383, 16382, 16383), (100, 100, 50, 200), (200, 150, 50, 200),
+               (100, 200, 300, 300), (100, 200, 400, 300), (-30, -60, -30, -60),
+               (-5, 20, 500, 600), (1000, 1030, -7, 40), (1020, 1024, 1020, 1024),
+               (0, 1, 0, 1), (1023, 1024, 700, 1023), (600, 700, 600, 700), (64, 900, 900, 930),
+               (300, 300, 0, 50)]
+    rects = word + column + distance + block + spread + outside
+    case.clip(rect_words(rects, spare=[0, 5, 7, 2, 1, 0, 6, 3]), random_image(rng), identity, words=True)
+
+    # saturation, ending on a rectangle outside the clip
+    base = 16 * 40
+    saturate = [(0, 512, 0, 512), (600, 700, 600, 700), (650, 750, 650, 750),
+                (base, base + 10, base, base + 10), (base, base + 10, base, base + 10),
+                (base, base + 10, base, base + 10),
+                (base + 32, base + 42, base + 32, base + 42), (base + 32, base + 42, base + 32, base + 42),
+                (base + 32, base + 37, base + 32, base + 42), (base + 32, base + 33, base + 32, base + 42),
+                (-16384, 16383, 16 * 50, 16 * 50 + 8), (-16384, 16383, 16 * 50 + 4, 16 * 50 + 12),
+                (16 * 55, 16 * 55 + 16, 16 * 55, 16 * 55 + 16), (16 * 55, 16 * 55 + 16, 16 * 55, 16 * 55 + 16),
+                (1100, 1200, 0, 100)]
+    case.clip(saturate, random_image(rng))
+
+    # empty clip
+    case.clip([(0, 0, 0, 0)], random_image(rng))
+
+    case.evaluate()
+    if case.clips[2]["result"] != model.Result(0, 0, 0, 0, 0, True, True):
+        raise RuntimeError("raster: the empty clip does not give the zero result")
+    coverage = model.rasterize([model.decode_rect(w)[0] for w in case.clips[1]["words"]])
+    if coverage[40, 40] != 255 or coverage[42, 42] != 255:
+        raise RuntimeError("raster: the saturation clip does not saturate")
+    return case
+
+
+def wrapped_template(rects, coefs, bits):
+    """The template with pass sums cut to bits, to show that a test sees a narrow adder."""
+    def cut_pass(image, axis):
+        taps = [coefs[abs(k)] for k in range(-3, 4)]
+        size = image.shape[axis]
+        padded = np.pad(image, [(3, 3) if a == axis else (0, 0) for a in range(2)])
+        total = sum(tap * np.take(padded, range(o, o + size), axis=axis) for o, tap in enumerate(taps))
+        return np.minimum(255, ((total + 2048) % (1 << bits)) >> 12)
+    return cut_pass(cut_pass(model.rasterize(rects), 1), 0)
+
+
+def case_kernel(lags_h):
+    rng = Random(808)
+    case = Case("kernel", lags_h, stalls=(0, 0, 20))
+    kernels = [(4095, 4095, 4095, 4095), (100, 200, 300, 400), (2048, 0, 0, 0)]
+    for index, coefs in enumerate(kernels):
+        config = model.Config(coefs, 0xFF)
+        lag = interior_lag(rng, lags_h)
+        if index == 0:
+            layout = [(0, 640, 0, 1024)] + [r for r in make_layout(rng, 10, 8) if r[0] > 720]
+            rects = clip_rects(rng, layout)
+            image = shifted_image(rng, layout, lag, (3, -2))
+            full = model.clip_result(rects, image, config, lags_h)
+            operand = model.template_operand(wrapped_template(rects, coefs, 21))
+            narrow = model.peak(model.scores(operand, image, lags_h), config, lags_h)
+            if full == narrow:
+                raise RuntimeError("kernel: a 21-bit pass sum would not be seen")
+        else:
+            rects, image = realistic_clip(rng, lags_h, lag, config, expect_peak=False)
+        case.clip(rects, image, (LOAD, case.config(config)))
+    return case
+
+
+def diagonal_image(values):
+    rows, columns = np.indices((model.WINDOW_PX, model.WINDOW_PX))
+    return np.array(values, dtype=np.int64)[(columns - rows) % len(values)]
+
+
+def rounding_image():
+    """With a template of two unit pixels at (10,10) and (40,10), offsets of exactly +0.5 and -0.5."""
+    image = np.zeros((model.WINDOW_PX, model.WINDOW_PX), dtype=np.int64)
+    for (x, y), value in {(16, 15): 255, (46, 15): 255, (15, 15): 253, (17, 15): 255,
+                          (16, 14): 255, (16, 16): 253}.items():
+        image[y, x] = value
+    return image
+
+
+def negative_image(operand, lag):
+    """Near-white window, one grey level darker under the negative operand pixels at the lag."""
+    dx, dy = lag
+    image = np.full((model.WINDOW_PX, model.WINDOW_PX), 255, dtype=np.int64)
+    image[dy:dy + model.CLIP_PX, dx:dx + model.CLIP_PX] -= (operand < 0).astype(np.int64)
+    return image
+
+
+def case_peaks(lags_h):
+    rng = Random(909)
+    case = Case("peaks", lags_h, stalls=(20, 20, 20))
+    for lag in [(0, 6), (7, 0)]:
+        rects, image = realistic_clip(rng, lags_h, lag)
+        case.clip(rects, image)
+
+    # ties along a diagonal, with tile 0 off
+    no_tile0 = model.Config(model.DEFAULT_CONFIG.coefs, 0xFE)
+    rects, _ = realistic_clip(rng, lags_h, (5, 5))
+    case.clip(rects, diagonal_image([40, 200, 90, 150]), (LOAD, case.config(no_tile0)))
+
+    # offsets that round away from zero
+    pixels = [(160, 161, 160, 161), (640, 641, 160, 161)]
+    case.clip(pixels, rounding_image(), (LOAD, case.config(IDENTITY)))
+
+    # every score negative, the peak in the far corner of the window
+    for _ in range(400):
+        layout = make_layout(rng, rng.integer(6, 12), rng.integer(4, 10))
+        rects = clip_rects(rng, layout)
+        operand = model.template_operand(model.clip_template(rects, model.DEFAULT_CONFIG))
+        if int(operand.sum()) < -1500 and len(rects) >= 8:
+            break
+    else:
+        raise RuntimeError("peaks: no layout with a strongly negative operand sum")
+    corner = (lags_h - 1, model.LAG_ROWS - 1)
+    image = negative_image(operand, corner)
+    case.clip(rects, image, (LOAD, case.config(model.DEFAULT_CONFIG)))
+
+    case.evaluate()
+    results = [clip["result"] for clip in case.clips]
+    for result, edges in zip(results, [(True, False), (False, True)]):
+        if (result.edge_x, result.edge_y) != edges:
+            raise RuntimeError(f"peaks: edge case landed at ({result.dx},{result.dy})")
+    tie = results[2]
+    tied = model.scores(model.template_operand(model.clip_template(
+        [model.decode_rect(w)[0] for w in case.clips[2]["words"]], no_tile0)), case.clips[2]["image"], lags_h)
+    winners = [(dy, dx) for dy in range(2, 16) for dx in range(lags_h) if tied[dy, dx] == tie.score]
+    by_dx = min(winners, key=lambda lag: (lag[1], lag[0]))
+    if len(winners) < 3 or by_dx == (tie.dy, tie.dx):
+        raise RuntimeError("peaks: the diagonal ties do not separate the two orders")
+    if (results[3].qx, results[3].qy) != (1, -1):
+        raise RuntimeError("peaks: the rounding clip does not give offsets of +1 and -1")
+    if model.scores(operand, image, lags_h).max() >= 0 or (results[4].dx, results[4].dy) != corner:
+        raise RuntimeError("peaks: the negative clip is not negative everywhere with its peak in the corner")
+    return case
+
+
+def case_realign(lags_h):
+    rng = Random(1010)
+    case = Case("realign", lags_h, stalls=(0, 20, 0))
+    for index in range(3):
+        if index == 2:
+            case.start_segment()
+        rects, image = realistic_clip(rng, lags_h, interior_lag(rng, lags_h))
+        case.clip(rects, image)
+    case.reset_window = 1
+    case.reset_beat = 137
+    return case
+
+
+CASE_BUILDERS = [case_workload, case_idle, case_partial_load, case_core_reset, case_ring_reset,
+                 case_backpressure, case_config_change, case_raster, case_realign, case_kernel,
+                 case_peaks]
+
+
+def main():
+    lags_h = model.lags_from_package(PACKAGE)
+    # Every case is built and checked before the old files go, so a failed run leaves them in place.
+    cases = [builder(lags_h) for builder in CASE_BUILDERS]
+    if CASES.exists():
+        for entry in CASES.iterdir():
+            if entry.is_dir():
+                shutil.rmtree(entry)
+    CASES.mkdir(parents=True, exist_ok=True)
+    with open(CASES / "README", "w") as handle:
+        handle.write(f"Generated by `{COMMAND}` from the reference model; do not edit by hand.\n")
+    for case in cases:
+        results = case.write()
+        print(f"{case.name}: {len(case.clips)} clips, {len(results)} results, H = {lags_h}")
+        if case.clips:
+            print(case.summary())
+
+
+if __name__ == "__main__":
+    main()
