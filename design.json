@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -75,8 +75,7 @@
   "model": "model/aln_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32",
-    "aln_tile"
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {

@@ -43,7 +43,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [

@@ -10,7 +10,6 @@ SUBPIXELS = 16            # rectangle units per pixel
 ROWS_PER_WORD = 16
 LAG_ROWS = 16             # vertical lags, two per tile
 TILES = 8
-BEATS_PER_WINDOW = (WINDOW_PX // ROWS_PER_WORD) * WINDOW_PX
 SCORE_BITS = 30
 COEF_BITS = 12
 RING_BITS = 4 * COEF_BITS + TILES
@@ -288,11 +287,3 @@ def window_beats(image):
             beats.append(word)
     return beats
 
-
-def beats_window(beats):
-    image = np.zeros((WINDOW_PX, WINDOW_PX), dtype=np.int64)
-    for index, word in enumerate(beats):
-        group, column = divmod(index, WINDOW_PX)
-        for row in range(ROWS_PER_WORD):
-            image[group * ROWS_PER_WORD + row, column] = (word >> (8 * row)) & 0xFF
-    return image

@@ -346,12 +346,15 @@ def case_core_reset(lags_h):
 def case_ring_reset(lags_h):
     rng = Random(404)
     case = Case("ring_reset", lags_h, stalls=(0, 0, 30))
-    first = model.Config((1300, 1100, 270, 28), 0xF0)
-    third = model.Config((2000, 800, 220, 28), 0x3C)
-    # The load before clip 0 leaves the toggle at 0, so a toggle that flips twice on clip 1's reset shows.
+    # Alternating coefficient bits, so that every ring bit is 1 in some clip.
+    first = model.Config((0xAAA, 0x555, 0xAAA, 0x555), 0xF0)
+    third = model.Config((0x555, 0xAAA, 0x555, 0xAAA), 0x3C)
+    fourth = model.Config((1401, 1049, 251, 47), 0xFF)
+    # The toggle is 0 before clip 1's reset, so a toggle that flips twice there shows. It is 1 before
+    # clip 4's reset, so a toggle that misses its flip on the first clock shows.
     actions = [(LOAD, case.config(first)), (RING_RESET_LOAD, None), (RING_RESET_SHIFT, case.config(third)),
-               (RING_RESET, None)]
-    lags = [(7, 10), (7, 10), (5, 4), interior_lag(rng, lags_h)]
+               (LOAD, case.config(fourth)), (RING_RESET, None)]
+    lags = [(7, 10), (7, 10), (5, 4), interior_lag(rng, lags_h), interior_lag(rng, lags_h)]
     for action, lag in zip(actions, lags):
         rects, image = realistic_clip(rng, lags_h, lag, expect_peak=False)
         case.clip(rects, image, action)
@@ -371,7 +374,7 @@ def case_config_change(lags_h):
     rng = Random(606)
     case = Case("config_change", lags_h, stalls=(30, 20, 20))
     partial = model.Config(model.DEFAULT_CONFIG.coefs, 0x0F)
-    other = model.Config((1400, 1050, 250, 46), 0xFF)
+    other = model.Config((1403, 1049, 251, 47), 0xFF)
     none = model.Config(model.DEFAULT_CONFIG.coefs, 0x00)
     actions = [None, (LOAD, case.config(partial)), (LOAD, case.config(other)), (LOAD, case.config(none))]
     lags = [(8, 9), (4, 10), (10, 6), (6, 6)]
@@ -477,13 +480,23 @@ def diagonal_image(values):
     return np.array(values, dtype=np.int64)[(columns - rows) % len(values)]
 
 
-def rounding_image():
-    """With a template of two unit pixels at (10,10) and (40,10), offsets of exactly +0.5 and -0.5."""
+def pixel_image(values):
     image = np.zeros((model.WINDOW_PX, model.WINDOW_PX), dtype=np.int64)
-    for (x, y), value in {(16, 15): 255, (46, 15): 255, (15, 15): 253, (17, 15): 255,
-                          (16, 14): 255, (16, 16): 253}.items():
+    for (x, y), value in values.items():
         image[y, x] = value
     return image
+
+
+def rounding_image():
+    """With a template of two unit pixels at (10,10) and (40,10), offsets of exactly +0.5 and -0.5."""
+    return pixel_image({(16, 15): 255, (46, 15): 255, (15, 15): 253, (17, 15): 255,
+                        (16, 14): 255, (16, 16): 253})
+
+
+def shallow_image():
+    """The same template, with neighbour scores a few units below the peak, so that every quotient bit counts."""
+    return pixel_image({(16, 15): 255, (46, 15): 255, (15, 15): 255, (45, 15): 250, (17, 15): 250,
+                        (47, 15): 250, (16, 14): 255, (46, 14): 252, (16, 16): 249, (46, 16): 249})
 
 
 def negative_image(operand, lag):
@@ -509,6 +522,7 @@ def case_peaks(lags_h):
     # offsets that round away from zero
     pixels = [(160, 161, 160, 161), (640, 641, 160, 161)]
     case.clip(pixels, rounding_image(), (LOAD, case.config(IDENTITY)))
+    case.clip(pixels, shallow_image())
 
     # every score negative, the peak in the far corner of the window
     for _ in range(400):
@@ -537,7 +551,9 @@ def case_peaks(lags_h):
         raise RuntimeError("peaks: the diagonal ties do not separate the two orders")
     if (results[3].qx, results[3].qy) != (1, -1):
         raise RuntimeError("peaks: the rounding clip does not give offsets of +1 and -1")
-    if model.scores(operand, image, lags_h).max() >= 0 or (results[4].dx, results[4].dy) != corner:
+    if (results[4].dx, results[4].dy, results[4].qx, results[4].qy) != (6, 5, -43, -77):
+        raise RuntimeError("peaks: the shallow clip does not give offsets of -43 and -77")
+    if model.scores(operand, image, lags_h).max() >= 0 or (results[5].dx, results[5].dy) != corner:
         raise RuntimeError("peaks: the negative clip is not negative everywhere with its peak in the corner")
     return case
 

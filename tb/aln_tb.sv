@@ -447,10 +447,10 @@ module aln_tb;
   endtask
 
   // WATCHDOG
-  longint cycle_limit = 0;
+  int cycle_limit = 0;
 
   always @(posedge core_clk) begin
-    if (cycle_limit > 0 && cycle > cycle_limit)
+    if (cycle_limit > 0 && cycle > longint'(cycle_limit))
       fail($sformatf("watchdog: %0d of %0d results", result_next, results));
   end
 
@@ -483,9 +483,12 @@ module aln_tb;
 
   initial begin : main
     longint period;
+    int seed;
     if (!$value$plusargs("test=%s", test))
       fail("no +test given");
-    void'($urandom(32'd7919));
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 7919;
+    void'($urandom(seed));
     load_case();
     cycle_limit = 20000 + clips * 9000 + (test == "backpressure" ? 4 * CLIP_PERIOD : 0)
                   + (test == "idle" ? IDLE_CYCLES : 0);
@@ -530,7 +533,7 @@ module aln_tb;
       period = result_cycle[results - 1] - result_cycle[results - 2];
       $display("FIGURE clip_cycles %0d", period);
       $display("FIGURE lags_h %0d", LAGS_H);
-      if (period > CLIP_PERIOD)
+      if (period > longint'(CLIP_PERIOD))
         fail($sformatf("clip period %0d cycles, above %0d", period, CLIP_PERIOD));
     end
     if (!failed)
