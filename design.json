@@ -75,7 +75,8 @@
   "model": "model/aln_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "aln_tile"
   ],
   "platform": "asap7",
   "flow": {
