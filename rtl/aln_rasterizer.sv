@@ -145,7 +145,8 @@ module aln_rasterizer
     end
   end
 
-  // The clip's own copy of the configuration travels with its buffer.
+  // The clip copies the pending configuration in the cycle after its first rectangle is
+  // accepted, and the copy travels with its buffer.
   aln_clock_gate u_gate_config (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -192,7 +193,6 @@ module aln_rasterizer
   logic       decoded_valid;
   logic       decoded_empty;
   logic       decoded_last;
-  logic       decoded_load;
   logic       walker_take;
   logic [9:0] decoded_x_first;
   logic [9:0] decoded_x_final;
@@ -200,17 +200,17 @@ module aln_rasterizer
   logic [9:0] decoded_y_final;
   logic       decoded_clk;
 
-  // Empty rectangles are dropped here unless they close the clip.
   assign pop = (count != 2'd0) & (~decoded_valid | walker_take);
-  assign decoded_load = pop & ~(head_empty & ~head_last);
 
+  // Empty rectangles are dropped here unless they close the clip. The emptiness test
+  // ends on these flip-flops rather than on the gate enable, which arrives early.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decoded_valid <= 1'b0;
       decoded_empty <= 1'b0;
       decoded_last <= 1'b0;
-    end else if (decoded_load) begin
-      decoded_valid <= 1'b1;
+    end else if (pop) begin
+      decoded_valid <= ~head_empty | head_last;
       decoded_empty <= head_empty;
       decoded_last <= head_last;
     end else if (walker_take) begin
@@ -221,7 +221,7 @@ module aln_rasterizer
   aln_clock_gate u_gate_decoded (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (decoded_load),
+    .enable      (pop),
     .test_enable (scan_en),
     .gated_clk   (decoded_clk)
   );
@@ -234,8 +234,8 @@ module aln_rasterizer
   end
 
   // WORD WALK
-  // Row groups outer, columns inner; one word is issued every second cycle (read slot),
-  // and its write lands three cycles later in the write slot.
+  // Row groups outer, columns inner. The memory has one port, so a word is read every
+  // second cycle (the read slot) and written back three cycles later in the write slot.
   logic       slot;
   logic       issue;
   logic       walker_valid;
