@@ -47,7 +47,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=partial_load",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=backpressure",
+      "+test=config_change",
+      "+test=raster",
+      "+test=realign",
+      "+test=kernel",
+      "+test=peaks"
     ]
   },
   "spec": "doc/plan.rst",
