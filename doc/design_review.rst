@@ -1,0 +1,147 @@
+=========================
+Dresden-ALN design review
+=========================
+
+The plan was reviewed against the requirements in one round, before design
+work, by reviewers who had no part in it. Each reviewer hunted one kind of
+failure across the whole design: ordinary operation, limits and mode changes,
+and the budgets. They worked by reading and arithmetic, and every finding below
+came with a failing case. The plan carries every fix, and no requirement was
+eased.
+
+Tests are the testbench runs, named as in ``+test=NAME``. Layout checks are the
+tile placement run and the top placement run, recorded in runs/, and the
+floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix in the plan, or reason for none
+     - covered by
+   * - R1
+     - One mean register for two template buffers. The blur of clip n+1 ends
+       about 2,600 cycles into the correlation of clip n, so rows 33 to 63 of
+       clip n would have the mean of clip n+1 removed. A difference of one
+       changes every score.
+     - serious
+     - A mean register per template buffer, selected with the buffer.
+     - ``workload``, consecutive clips whose means differ, bit-exact
+   * - R2
+     - Shadow capture on the wrong cycle. The operand, product and accumulator
+       stages put the last product two cycles after the last compute cycle,
+       and the next clip's first product comes H fill cycles later. Capture at
+       the last compute cycle loses x = 62 and 63 of row 63, and a lone clip
+       never reaches the shadows.
+     - serious
+     - Clip start and end flags travel with the first and last operands. Each
+       accumulator loads the first product of a clip, and the shadows capture
+       after the last add.
+     - ``workload`` (back-to-back clips) and the last clip of every run,
+       which is followed by idle, bit-exact
+   * - R3
+     - A stalled result stream overwrites shadows. With ``res_ready`` low from
+       result k-1 on, clip k+2 is captured into shadows that still hold clip
+       k+1 after about 15,000 cycles, and a result is lost although every start
+       check passed. Stalling at the shadows instead costs 256 cycles a clip
+       and misses 5,160.
+     - serious
+     - The feeder starts clip m only when the score buffer is free for the
+       unload of clip m-1.
+     - ``backpressure``, ``res_ready`` low for four clip periods in
+       mid-traffic. Every result arrives, in order, bit-exact.
+   * - R4
+     - Read-modify-write hazard in the rasterizer. With registered read data,
+       two 1x1-pixel contacts in one word (x 80 to 96, with y 32 to 48 and y 96
+       to 112) both read 0, and the second write erases the first.
+     - serious
+     - Pipelined read-modify-write with a forward from the previous update to
+       the same word, about 2,500 updates a clip.
+     - ``raster``, rectangles back to back in one word and in one column,
+       bit-exact. The update rate is seen in ``workload``.
+   * - R5
+     - One clip under two configurations. Stages that switch at the clip they
+       start compute clip n-1 in the tiles under the old tile enables and
+       search it in the peak fit under the new ones, or search stale shadows of
+       tiles that were off.
+     - serious
+     - A clip takes the configuration pending when its first rectangle is
+       accepted and carries that copy through every stage.
+     - ``config_change``, full to partial to full load with clips in flight,
+       every result under its own clip's configuration
+   * - R6
+     - Gate enables pass through registers that their own gates stop. A
+       disabled tile's enable register behind the tile gate never sees the
+       enable return, a tile disabled on the wrong edge keeps adding a frozen
+       product, and registers behind a closed gate miss a synchronous reset.
+     - serious
+     - Every register on a gate's enable path runs on the ungated clock, and
+       the synchronized reset forces every gate open.
+     - ``config_change`` and ``partial_load``, switched both ways with results
+       checked. The four-state reset simulation. The ``partial_load`` activity
+       shows the disabled tiles quiet.
+   * - R7
+     - No clip framing on the input streams. Four 16-bit coordinates fill
+       ``rect_data``, so no clip can end and an empty clip cannot be sent.
+       After a core reset in mid-window the image writer counts 137 beats off
+       for every later window.
+     - serious
+     - Four 15-bit coordinates and a last-rectangle bit (63). ``img_last`` on
+       beat 399, on which the writer realigns. Senders restart at a clip
+       boundary after a core reset.
+     - ``raster`` (an empty clip), ``realign`` (a core reset at beat 137 of a
+       window with the sender going on), ``core_reset`` (a core reset in the
+       middle of a clip's rectangles)
+   * - R8
+     - Port budgets against clock latency. Counted from the clock port, a
+       470 ps budget less about 330 ps of insertion delay left too little for
+       ``rect_ready``, and an early clock branch for port registers was
+       proposed.
+     - raised as serious, not a fault as stated
+     - Port budgets count from the mean clock arrival at the level's
+       registers, so insertion delay cancels. An early branch would break the
+       30 ps port-register skew. Port registers stay on the ordinary tree.
+     - top placement run and tile placement run, port paths and port-register
+       skew
+   * - R9
+     - A ring reset and ``cfg_load`` on the same first clock flip the toggle
+       twice, so the core keeps its old configuration while the ring holds the
+       defaults.
+     - minor
+     - The toggle flips once when either occurs.
+     - ``ring_reset``, ``cfg_load`` high on the first ring clock after the
+       reset
+   * - R10
+     - 21-bit blur pass sums wrap for kernels that do not sum to 4,096. All
+       coefficients at 4,095 on full coverage give 249 instead of 255.
+     - minor
+     - 23-bit pass sums (7 x 4,095 x 255 + 2,048 < 2^23).
+     - ``kernel``, all coefficients 4,095 on full coverage saturate to 255
+   * - R11
+     - No result defined with no tile enabled.
+     - minor
+     - Lag (0, 0), both edge flags, offsets 0, score 0.
+     - ``config_change``, a clip with every tile disabled
+   * - R12
+     - The tile classes did not match the drawing. T4 and T7 lie one tile from
+       the feeder, and T1 and T2 further.
+     - minor
+     - Tiles classed by route length, with T5 and T6 near, T1, T2, T4 and T7 in
+       the middle, and T0 and T3 far. Every tile gets the same broadcast
+       depth, and its last stage faces the tile's pins.
+     - top placement run, placed timing of the broadcast to every tile
+   * - R13
+     - The north arm, sized by utilization alone (about 102 x 82 um), cannot
+       hold six 16.72 x 84 um SRAMs with their pin channels.
+     - minor
+     - Template SRAMs moved beside the feeder at the crossing. Each arm is
+       sized from its macros first.
+     - floorplan check, macros legal with halos and pin channels kept
+
+One observation came without a failing case. Had the product registers and the
+broadcast stages been gated by the tile enable alone, the idle ratio would sit
+near the 15% limit. The plan gates every register group by its own activity,
+and the ``idle`` run measures the ratio.
