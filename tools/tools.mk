@@ -75,3 +75,20 @@ aln_tile-equiv-place: $(TILE)/3_place.odb $(TILE_NETLIST)
 	cp -r $(TILE_SYNTH)/stages $(TILE_EQUIV)/in/stages
 	$(call write_equiv_job,$(TILE_EQUIV),aln_tile,core_clk,$(LIB_FILES_SLOW))
 	$(call run_equiv,$(TILE_EQUIV),$(TILE_EQUIV)/equiv.log)
+
+# OWN TIMING CHECKS
+# Flat timing, shares and the clock report run their scripts in the router's
+# timer, on four threads beside the layout runs.
+timer_command = $(PNR) -threads 4 -no_init -no_splash -exit
+
+# OWN CHECKS
+# The checks' scripts expand these lines (eval) with their own shell variables,
+# so that every option of the tools stays here. The simulator runs in four
+# states, netlists with the cells' Liberty functions and without delays; the
+# activity run ends at the window's end ($to_ps).
+export CHECK_SIM = $(SIM) sim --threads $(CHECK_THREADS) --seed 1
+export CHECK_SIM_NETLIST = $(CHECK_SIM) -nospecify
+export CHECK_SIM_ACTIVITY = $(CHECK_SIM_NETLIST) --activity "$$activity_file" --activity-scope aln_tb.dut \
+	--activity-from "$$from_ps" -timeout "$$to_ps"
+export CHECK_CELL_MODELS = TMPDIR=/tmp $(SYNTH) models $(foreach lib,$(LIB_FILES_SLOW),--lib $(lib)) -o "$$models_file"
+export CHECK_LAYOUT = $(PNR) -threads $(CHECK_THREADS) -no_init -no_splash -exit
