@@ -64,8 +64,8 @@ COMMON_FLOW := $(wildcard flow/common/*.tcl)
 
 .PHONY: all aln_tile aln_top
 all: aln_tile aln_top
-aln_tile: aln_tile-place aln_tile-abstract aln_tile-views
-aln_top: aln_top-synth aln_top-place
+aln_tile: aln_tile-place aln_tile-final aln_tile-abstract aln_tile-views
+aln_top: aln_top-synth aln_top-place aln_top-final
 
 # TILE SYNTHESIS
 TILE_SYNTH := $(TILE)/synth
@@ -135,12 +135,68 @@ runs/aln_tile_placed.png: $(TILE)/3_place.def flow/common/picture.tcl
 	$(call run_viewer,flow/common/picture.tcl,$(TILE)/picture.log)
 	convert $@ -colors 32 PNG8:$@
 
-$(TILE)/aln_tile.lef: $(TILE)/3_place.odb flow/aln_tile/abstract.tcl
+# TILE CLOCK TREE AND ROUTING
+# Timing is repaired at the slow and the fast corner together from the tree on.
+.PHONY: aln_tile-cts aln_tile-route aln_tile-final aln_tile-routed-picture
+aln_tile-cts: $(TILE)/4_cts.odb
+aln_tile-route: $(TILE)/5_route.odb
+aln_tile-final: $(TILE)/aln_tile.gds runs/aln_tile_routed.png
+aln_tile-routed-picture: runs/aln_tile_routed.png
+
+$(TILE)/4_cts.stamp: $(TILE)/3_place.odb FORCE
+	$(call write_stamp,$(TILE)/3_place.odb $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/cts.tcl)
+$(TILE)/4_cts.odb: export CORNERS := slow fast
+$(TILE)/4_cts.odb: $(TILE)/4_cts.stamp
+	$(call run_pnr,flow/aln_tile/cts.tcl,$(TILE)/4_cts.log)
+	@grep -h "^4_cts:" $(TILE)/4_cts.log
+
+$(TILE)/4_cts.def: $(TILE)/4_cts.odb
+
+$(TILE)/5_route.stamp: $(TILE)/4_cts.odb FORCE
+	$(call write_stamp,$(TILE)/4_cts.odb $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/route.tcl)
+$(TILE)/5_route.odb: export CORNERS := slow fast
+$(TILE)/5_route.odb: $(TILE)/5_route.stamp
+	$(call run_pnr,flow/aln_tile/route.tcl,$(TILE)/5_route.log)
+	@grep -h "^5_[0-9a-z_]*:" $(TILE)/5_route.log
+
+$(TILE)/5_route.def: $(TILE)/5_route.odb
+
+# The final stage writes the database, DEF, netlist and extracted parasitics of
+# the routed tile. The GDS merges the cells' layouts into its DEF and carries the
+# tile's name, as its abstract and timing views do.
+$(TILE)/6_final.stamp: $(TILE)/5_route.odb FORCE
+	$(call write_stamp,$(TILE)/5_route.odb $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/final.tcl)
+$(TILE)/6_final.odb: export CORNERS := slow fast
+$(TILE)/6_final.odb: $(TILE)/6_final.stamp
+	$(call run_pnr,flow/aln_tile/final.tcl,$(TILE)/6_final.log)
+	@grep -h "^6_final:" $(TILE)/6_final.log
+
+$(TILE)/6_final.def $(TILE)/6_final.spef: $(TILE)/6_final.odb
+
+# The DEF has no recipe of its own, so the database stands for it as the
+# prerequisite and a new final stage always streams again.
+$(TILE)/aln_tile.gds: $(TILE)/6_final.odb flow/common/gds.py
+	python3 flow/common/gds.py --def $(TILE)/6_final.def --out $@ --top aln_tile \
+		--lef $(TECH_LEF) $(SC_LEF_FILES) \
+		--gds $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) \
+		> $(TILE)/gds.log 2>&1 || { tail -5 $(TILE)/gds.log; exit 1; }
+	@tail -1 $(TILE)/gds.log
+
+runs/aln_tile_routed.png: export PICTURE_DEF := $(TILE)/6_final.def
+runs/aln_tile_routed.png: export PICTURE_FILE := runs/aln_tile_routed.png
+runs/aln_tile_routed.png: export MACRO_LEF_FILES :=
+runs/aln_tile_routed.png: $(TILE)/6_final.odb flow/common/picture.tcl
+	@mkdir -p runs
+	$(call run_viewer,flow/common/picture.tcl,$(TILE)/routed_picture.log)
+	convert $@ -colors 32 PNG8:$@
+
+$(TILE)/aln_tile.lef: $(TILE)/6_final.odb flow/aln_tile/abstract.tcl
 	$(call run_pnr,flow/aln_tile/abstract.tcl,$(TILE)/abstract.log)
 
 # TILE TIMING VIEWS
 # The views come from constraints without the ports' driving cell, which would
-# otherwise count into every arc. Until the tile is routed they rest on placement.
+# otherwise count into every arc. They rest on the routed tile and its extracted
+# parasitics.
 TILE_CORNERS := slow typical fast
 aln_tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE)/aln_tile_$(corner).lib)
 
@@ -150,7 +206,7 @@ $(TILE)/views.sdc: $(TILE_SDC)
 
 $(TILE)/aln_tile_%.lib: export CORNERS = $*
 $(TILE)/aln_tile_%.lib: export VIEW_SDC = $(TILE)/views.sdc
-$(TILE)/aln_tile_%.lib: $(TILE)/3_place.odb $(TILE)/views.sdc flow/aln_tile/views.tcl
+$(TILE)/aln_tile_%.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE)/views.sdc flow/aln_tile/views.tcl
 	$(call run_pnr,flow/aln_tile/views.tcl,$(TILE)/views_$*.log)
 
 # TILE CHECKS
@@ -191,10 +247,20 @@ $(TOP_NETLIST): $(TOP_SYNTH).stamp
 	$(call run_synth,$(TOP_SYNTH)/synth.log)
 
 # TOP LAYOUT
-# The tile enters as its abstract and, once written, its slow timing view.
+# The tile enters as its abstract and, once written, its slow timing view. The
+# top is placed on those of the routed tile, or with TILE_VIEWS_FROM=place on
+# those of the placed tile, so that a run through placement alone never starts
+# the tile's tree and router. The stages from the clock tree on always take the
+# routed tile's views.
 export TOP_BUILD := $(TOP)
+TILE_VIEWS_FROM ?= final
+ifeq ($(TILE_VIEWS_FROM),place)
+TILE_LEF := $(TILE)/aln_tile.placed.lef
+TILE_SLOW_LIB := $(TILE)/aln_tile_slow.placed.lib
+else
 TILE_LEF := $(TILE)/aln_tile.lef
 TILE_SLOW_LIB := $(TILE)/aln_tile_slow.lib
+endif
 $(TOP)/%: export CORNERS := slow
 $(TOP)/%: export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(TILE_LEF)
 $(TOP)/%: export MACRO_LIB_FILES := $(MACRO_LIB_FILES_ALL) $(wildcard $(TILE_SLOW_LIB))
@@ -227,7 +293,7 @@ $(TOP)/3_place.def: $(TOP)/3_place.odb
 
 runs/aln_top_placed.png: export PICTURE_DEF := $(TOP)/3_place.def
 runs/aln_top_placed.png: export PICTURE_FILE := runs/aln_top_placed.png
-runs/aln_top_placed.png: $(TOP)/3_place.def flow/aln_top/picture.tcl
+runs/aln_top_placed.png: $(TOP)/3_place.def $(TOP)/3_place.odb flow/aln_top/picture.tcl
 	@mkdir -p runs
 	$(call run_viewer,flow/aln_top/picture.tcl,$(TOP)/picture.log)
 
@@ -240,10 +306,182 @@ aln_top-check: $(TOP)/3_place.def
 .PHONY: check-floorplan
 check-floorplan: aln_tile-check aln_top-check
 
+# TOP CLOCK TREE AND ROUTING
+# From the tree on, timing is repaired at the slow and the fast corner together,
+# each with the routed tile's own view of that corner.
+TOP_ROUTED_SETUP := $(TOP_SETUP) flow/aln_top/corners.tcl
+TILE_VIEWS := $(foreach corner,slow fast typical,$(TILE)/aln_tile_$(corner).lib)
+TOP_ROUTED_STAGES := $(TOP)/4_cts.odb $(TOP)/5_route.odb $(TOP)/6_final.odb
+$(TOP_ROUTED_STAGES): export CORNERS := slow fast
+$(TOP_ROUTED_STAGES): export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(TILE)/aln_tile.lef
+$(TOP_ROUTED_STAGES): export MACRO_LIB_FILES := $(MACRO_LIB_FILES_ALL)
+$(TOP_ROUTED_STAGES): export TILE_LIB_SLOW := $(TILE)/aln_tile_slow.lib
+$(TOP_ROUTED_STAGES): export TILE_LIB_FAST := $(TILE)/aln_tile_fast.lib
+$(TOP_ROUTED_STAGES): export TILE_LIB_TYPICAL := $(TILE)/aln_tile_typical.lib
+
+.PHONY: aln_top-cts aln_top-route aln_top-final aln_top-routed-picture
+aln_top-cts: $(TOP)/4_cts.odb
+aln_top-route: $(TOP)/5_route.odb
+aln_top-final: $(TOP)/aln_top.gds runs/aln_top_routed.png
+aln_top-routed-picture: runs/aln_top_routed.png
+
+$(TOP)/4_cts.stamp: $(TOP)/3_place.odb $(TILE_VIEWS) FORCE
+	$(call write_stamp,$(TOP)/3_place.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/cts.tcl)
+$(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
+	$(call run_pnr,flow/aln_top/cts.tcl,$(TOP)/4_cts.log)
+	@grep -h "^4_cts:" $(TOP)/4_cts.log
+
+$(TOP)/4_cts.def: $(TOP)/4_cts.odb
+
+$(TOP)/5_route.stamp: $(TOP)/4_cts.odb FORCE
+	$(call write_stamp,$(TOP)/4_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/route.tcl)
+$(TOP)/5_route.odb: $(TOP)/5_route.stamp
+	$(call run_pnr,flow/aln_top/route.tcl,$(TOP)/5_route.log)
+	@grep -h "^5_[0-9a-z_]*:" $(TOP)/5_route.log
+
+$(TOP)/5_route.def: $(TOP)/5_route.odb
+
+# The final stage also reports, at the typical corner too, the clock arrivals
+# and the clock slew at the registers.
+$(TOP)/6_final.stamp: $(TOP)/5_route.odb FORCE
+	$(call write_stamp,$(TOP)/5_route.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/final.tcl)
+$(TOP)/6_final.odb: export CORNERS := slow typical fast
+$(TOP)/6_final.odb: $(TOP)/6_final.stamp
+	$(call run_pnr,flow/aln_top/final.tcl,$(TOP)/6_final.log)
+	@grep -h "^6_final:" $(TOP)/6_final.log
+
+# The DEF, parasitics and netlist come with the database. Rules that read them
+# name the database too, since make takes a file without a recipe of its own as
+# unchanged.
+$(TOP)/6_final.def $(TOP)/6_final.spef $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+# The tiles take their drawing from the tile's GDS. The SRAMs have no layout in
+# the kit and stay empty cells.
+$(TOP)/aln_top.gds: $(TOP)/6_final.def $(TOP)/6_final.odb $(TILE)/aln_tile.gds $(TILE)/aln_tile.lef flow/aln_top/gds.py
+	python3 flow/aln_top/gds.py --def $< --out $@ --top aln_top \
+		--lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES_ALL) $(TILE)/aln_tile.lef \
+		--gds $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(TILE)/aln_tile.gds \
+		--black-boxes 'fakeram*' > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; exit 1; }
+	@tail -1 $(TOP)/gds.log
+
+runs/aln_top_routed.png: export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(TILE)/aln_tile.lef
+runs/aln_top_routed.png: export PICTURE_DEF := $(TOP)/6_final.def
+runs/aln_top_routed.png: export PICTURE_FILE := runs/aln_top_routed.png
+runs/aln_top_routed.png: $(TOP)/6_final.def $(TOP)/6_final.odb flow/aln_top/picture.tcl
+	@mkdir -p runs
+	$(call run_viewer,flow/aln_top/picture.tcl,$(TOP)/routed_picture.log)
+
+# CONTINUOUS INTEGRATION
+# Function checks on the RTL, the flow of both levels through global placement
+# with the tile's equivalence check, the floorplan checks, and the early sign-off
+# of both levels on their placed layouts. Each sign-off run has its own folder.
+CI := build/ci
+
+# The function checks and the layout run side by side, as they share no files.
+.PHONY: ci ci-function ci-layout ci-early
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) ci-early
+
+ci-function:
+	signoff run signoff/aln_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/aln_top-function
+	signoff run signoff/aln_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI)/aln_tile-function
+
+ci-layout:
+	$(MAKE) aln_tile-place aln_tile-equiv-place aln_top-place
+	$(MAKE) check-floorplan
+
+ci-early:
+	signoff run signoff/aln_tile.toml --early $(TILE)/3_place.def -j $(THREADS) --out $(CI)/aln_tile-early
+	signoff run signoff/aln_top.toml --early $(TOP)/3_place.def -j $(THREADS) --out $(CI)/aln_top-early
+
+# FULL SIGN-OFF
+# Both levels from their sources to GDS, the sign-off of the tile and then of the
+# top, and the project's own checks on those runs. Every step runs even when an
+# earlier one fails, and the target fails if any did. It runs outside CI, and
+# RECORD=--record writes the runs' figures to runs/signoff.csv.
+RECORD ?=
+
+.PHONY: signoff
+signoff:
+	$(MAKE) aln_tile-final aln_tile-abstract aln_tile-views aln_top-final
+	status=0; \
+	signoff run signoff/aln_tile.toml -j $(THREADS) $(RECORD) --out $(TILE_SIGNOFF) || status=1; \
+	signoff run signoff/aln_top.toml -j $(THREADS) $(RECORD) --out $(TOP_SIGNOFF) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
 .PHONY: clean-aln_tile clean-aln_top
 clean-aln_tile:
 	rm -rf $(TILE)
 clean-aln_top:
-	rm -rf $(TOP_SYNTH) $(TOP_SYNTH).stamp $(TOP)/[123]_* $(TOP)/reports
+	rm -rf $(TOP_SYNTH) $(TOP_SYNTH).stamp $(TOP)/[1-6]_* $(TOP)/aln_top.gds $(TOP)/reports
+
+# OWN TIMING CHECKS
+# Targets that sign-off does not measure. Each check reads what the layout and
+# the full sign-off runs left and builds nothing, so a missing input fails it. It
+# exits 1 on a missed target and 2 when it cannot run.
+OWN_CHECKS := build/own_checks
+TOP_SIGNOFF ?= build/signoff/aln_top
+TILE_SIGNOFF ?= build/signoff/aln_tile
+
+.PHONY: own-checks flat-timing flat-timing-placed shares clock-report ir-split
+own-checks: flat-timing shares clock-report ir-split
+
+flat-timing flat-timing-placed: export TIMER_COMMAND = $(timer_command)
+flat-timing:
+	signoff/flat_timing.sh $(TOP_SIGNOFF) $(TILE_SIGNOFF) $(OWN_CHECKS)/flat
+
+# Before the top's full run, a database of its layout with estimated parasitics
+# stands in for it.
+FLAT_TOP_DATABASE ?= $(TOP)/3_place.odb
+flat-timing-placed: export FLAT_DATABASE = $(FLAT_TOP_DATABASE)
+flat-timing-placed: export FLAT_STANDIN = $(OWN_CHECKS)/aln_top-placed
+flat-timing-placed: export MACRO_LIB_FILES = $(MACRO_LIB_FILES_ALL) $(TILE_SLOW_LIB)
+flat-timing-placed:
+	@mkdir -p $(OWN_CHECKS)
+	$(TIMER_COMMAND) signoff/flat_placed.tcl > $(OWN_CHECKS)/flat_placed.log 2>&1 || \
+		{ tail -3 $(OWN_CHECKS)/flat_placed.log; echo "FAIL flat_timing: could not run: no stand-in for the top"; exit 2; }
+	signoff/flat_timing.sh $(FLAT_STANDIN) $(TILE_SIGNOFF) $(OWN_CHECKS)/flat-placed
+
+# Gated registers, SLVT cells and utilization, from each level's floorplan and
+# its last layout database (the placed one until a level is routed).
+TILE_LAYOUT_DB ?= $(TILE)/6_final.odb
+TOP_LAYOUT_DB ?= $(TOP)/6_final.odb
+shares: export TIMER_COMMAND = $(timer_command)
+shares:
+	signoff/shares.sh $(TILE)/1_floorplan.odb $(TILE_LAYOUT_DB) $(TOP)/1_floorplan.odb $(TOP_LAYOUT_DB) $(OWN_CHECKS)/shares
+
+# Clock latency and skew of each level's routed layout with its extraction. A
+# clock tree database takes estimate as its parasitics.
+TILE_LAYOUT_SPEF ?= $(TILE)/6_final.spef
+TOP_LAYOUT_SPEF ?= $(TOP)/6_final.spef
+clock-report: export TIMER_COMMAND = $(timer_command)
+clock-report:
+	signoff/clock_report.sh $(TILE_LAYOUT_DB) $(TILE_LAYOUT_SPEF) $(TOP_LAYOUT_DB) $(TOP_LAYOUT_SPEF) $(TILE) \
+		$(OWN_CHECKS)/clock_report
+
+# Static drop of the two levels together, from their full sign-off runs.
+ir-split:
+	python3 signoff/ir_split.py $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+# OWN CHECKS
+# Scan shift through every chain, the four-state reset run and the power ratios,
+# on whatever netlists the flow has written. The simulations run on 4 threads
+# beside the layout jobs.
+CHECK_THREADS ?= 4
+SIMULATION_CHECKS := build/own_checks
+
+.PHONY: own-checks scan-shift reset-x power-ratio
+own-checks: scan-shift reset-x power-ratio
+
+scan-shift:
+	signoff/scan_shift.sh $(SIMULATION_CHECKS)/scan_shift
+
+reset-x:
+	signoff/reset_x.sh $(SIMULATION_CHECKS)/reset_x
+
+power-ratio:
+	signoff/power_ratio.sh $(SIMULATION_CHECKS)/power_ratio
 
 include tools/tools.mk

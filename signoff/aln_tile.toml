@@ -3,7 +3,8 @@ design = "designs/aln_tile.json"
 
 [files]
 synth = "build/aln_tile/synth/aln_tile.v"
-def = "build/aln_tile/3_place.def"
+def = "build/aln_tile/6_final.def"
+gds = "build/aln_tile/aln_tile.gds"
 
 [[mode]]
 name = "func"
@@ -47,6 +48,15 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# The bench runs the tile where it stands in the top, beside the top's memories.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/aln_top/synth/aln_top.v"
-def = "build/aln_top/3_place.def"
+def = "build/aln_top/6_final.def"
+gds = "build/aln_top/aln_top.gds"
 
 [[mode]]
 name = "func"
@@ -27,6 +28,66 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Flip-chip bumps with 16 um pads on a 43.2 um grid (every second M9 strap
+# pair, rows from y = 21.6 um), VDD and VSS alternating in both directions, none
+# over the notch. Each pad lands on the M9 strap of its own net, which it feeds
+# at three points along its width.
+[power]
+sources.VDD = [
+  ["M9", 21.56, 15.6], ["M9", 21.56, 21.6], ["M9", 21.56, 27.6],
+  ["M9", 107.96, 15.6], ["M9", 107.96, 21.6], ["M9", 107.96, 27.6],
+  ["M9", 194.36, 15.6], ["M9", 194.36, 21.6], ["M9", 194.36, 27.6],
+  ["M9", 280.76, 15.6], ["M9", 280.76, 21.6], ["M9", 280.76, 27.6],
+  ["M9", 367.16, 15.6], ["M9", 367.16, 21.6], ["M9", 367.16, 27.6],
+  ["M9", 453.56, 15.6], ["M9", 453.56, 21.6], ["M9", 453.56, 27.6],
+  ["M9", 64.76, 58.8], ["M9", 64.76, 64.8], ["M9", 64.76, 70.8],
+  ["M9", 151.16, 58.8], ["M9", 151.16, 64.8], ["M9", 151.16, 70.8],
+  ["M9", 237.56, 58.8], ["M9", 237.56, 64.8], ["M9", 237.56, 70.8],
+  ["M9", 323.96, 58.8], ["M9", 323.96, 64.8], ["M9", 323.96, 70.8],
+  ["M9", 410.36, 58.8], ["M9", 410.36, 64.8], ["M9", 410.36, 70.8],
+  ["M9", 496.76, 58.8], ["M9", 496.76, 64.8], ["M9", 496.76, 70.8],
+  ["M9", 21.56, 102.0], ["M9", 21.56, 108.0], ["M9", 21.56, 114.0],
+  ["M9", 107.96, 102.0], ["M9", 107.96, 108.0], ["M9", 107.96, 114.0],
+  ["M9", 194.36, 102.0], ["M9", 194.36, 108.0], ["M9", 194.36, 114.0],
+  ["M9", 280.76, 102.0], ["M9", 280.76, 108.0], ["M9", 280.76, 114.0],
+  ["M9", 367.16, 102.0], ["M9", 367.16, 108.0], ["M9", 367.16, 114.0],
+  ["M9", 453.56, 102.0], ["M9", 453.56, 108.0], ["M9", 453.56, 114.0],
+  ["M9", 64.76, 145.2], ["M9", 64.76, 151.2], ["M9", 64.76, 157.2],
+  ["M9", 151.16, 145.2], ["M9", 151.16, 151.2], ["M9", 151.16, 157.2],
+  ["M9", 237.56, 145.2], ["M9", 237.56, 151.2], ["M9", 237.56, 157.2],
+  ["M9", 21.56, 188.4], ["M9", 21.56, 194.4], ["M9", 21.56, 200.4],
+  ["M9", 107.96, 188.4], ["M9", 107.96, 194.4], ["M9", 107.96, 200.4],
+  ["M9", 194.36, 188.4], ["M9", 194.36, 194.4], ["M9", 194.36, 200.4],
+  ["M9", 280.76, 188.4], ["M9", 280.76, 194.4], ["M9", 280.76, 200.4],
+]
+sources.VSS = [
+  ["M9", 61.56, 15.6], ["M9", 61.56, 21.6], ["M9", 61.56, 27.6],
+  ["M9", 147.96, 15.6], ["M9", 147.96, 21.6], ["M9", 147.96, 27.6],
+  ["M9", 234.36, 15.6], ["M9", 234.36, 21.6], ["M9", 234.36, 27.6],
+  ["M9", 320.76, 15.6], ["M9", 320.76, 21.6], ["M9", 320.76, 27.6],
+  ["M9", 407.16, 15.6], ["M9", 407.16, 21.6], ["M9", 407.16, 27.6],
+  ["M9", 493.56, 15.6], ["M9", 493.56, 21.6], ["M9", 493.56, 27.6],
+  ["M9", 18.36, 58.8], ["M9", 18.36, 64.8], ["M9", 18.36, 70.8],
+  ["M9", 104.76, 58.8], ["M9", 104.76, 64.8], ["M9", 104.76, 70.8],
+  ["M9", 191.16, 58.8], ["M9", 191.16, 64.8], ["M9", 191.16, 70.8],
+  ["M9", 277.56, 58.8], ["M9", 277.56, 64.8], ["M9", 277.56, 70.8],
+  ["M9", 363.96, 58.8], ["M9", 363.96, 64.8], ["M9", 363.96, 70.8],
+  ["M9", 450.36, 58.8], ["M9", 450.36, 64.8], ["M9", 450.36, 70.8],
+  ["M9", 61.56, 102.0], ["M9", 61.56, 108.0], ["M9", 61.56, 114.0],
+  ["M9", 147.96, 102.0], ["M9", 147.96, 108.0], ["M9", 147.96, 114.0],
+  ["M9", 234.36, 102.0], ["M9", 234.36, 108.0], ["M9", 234.36, 114.0],
+  ["M9", 320.76, 102.0], ["M9", 320.76, 108.0], ["M9", 320.76, 114.0],
+  ["M9", 407.16, 102.0], ["M9", 407.16, 108.0], ["M9", 407.16, 114.0],
+  ["M9", 493.56, 102.0], ["M9", 493.56, 108.0], ["M9", 493.56, 114.0],
+  ["M9", 18.36, 145.2], ["M9", 18.36, 151.2], ["M9", 18.36, 157.2],
+  ["M9", 104.76, 145.2], ["M9", 104.76, 151.2], ["M9", 104.76, 157.2],
+  ["M9", 191.16, 145.2], ["M9", 191.16, 151.2], ["M9", 191.16, 157.2],
+  ["M9", 277.56, 145.2], ["M9", 277.56, 151.2], ["M9", 277.56, 157.2],
+  ["M9", 61.56, 188.4], ["M9", 61.56, 194.4], ["M9", 61.56, 200.4],
+  ["M9", 147.96, 188.4], ["M9", 147.96, 194.4], ["M9", 147.96, 200.4],
+  ["M9", 234.36, 188.4], ["M9", 234.36, 194.4], ["M9", 234.36, 200.4],
+]
 
 [[macro]]
 name = "fakeram_256x128"

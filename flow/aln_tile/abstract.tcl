@@ -1,6 +1,6 @@
 source flow/aln_tile/setup.tcl
 
-read_db $build/3_place.odb
+read_db $build/6_final.odb
 write_abstract_lef -bloat_occupied_layers $build/aln_tile.lef
 
 # The top places mirrored copies (MX, MY, R180) so that every pin edge faces its

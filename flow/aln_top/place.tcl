@@ -13,13 +13,18 @@ global_placement -timing_driven -density $place_density
 # The top's scan ports are on the west edge, so its chains start and end there.
 scan_stitch $scan_chains $scan_band west
 
+# PORT BUFFERS
+# Every port that switches gets a buffer beside its pin, so that no port meets
+# logic directly. The scan ports are joined to their chains by now.
+estimate_parasitics -placement
+buffer_ports
+
 # REPAIR AND LEGALIZATION
 # Setup repair already here, because the trees that placement builds for scan_en
 # across the die to the far tiles come out some 300 ps slow, and the blur's
 # products miss by up to 70 ps. -skip_pin_swap keeps the synthesized logic as it
 # is, so the equivalence check of the placed netlist stays short. The paths as
 # placed are kept for judging the RTL.
-estimate_parasitics -placement
 repair_design
 file mkdir $build/reports
 report_checks -path_delay max -group_path_count 20 -fields {cap fanout} -digits 1 > $build/reports/3_place.unrepaired.rpt

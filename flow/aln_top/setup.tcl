@@ -67,3 +67,8 @@ set last_stage_cells {{^g_lane\\?\[%d\\?\]\.u_bc1\.} {^tile_rst_n\\?\[%d\\?\]}}
 # Signals on M1 to M7; M8 and M9 carry only the grid.
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# ROUTING
+# Share of each signal layer's tracks kept from the global route for the
+# detailed router.
+set routing_adjustment 0.25

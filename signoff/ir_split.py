@@ -1,0 +1,93 @@
+import json
+import re
+import sys
+import tomllib
+
+# The specification's static drop per rail, shared between the levels.
+TOTAL_PCT = 3.0
+LEVELS = ("aln_tile", "aln_top")
+
+
+def could_not_run(reason):
+    print(f"FAIL ir_split: could not run: {reason}")
+    sys.exit(2)
+
+
+def number(value):
+    if isinstance(value, dict):
+        value = value.get("value")
+    return value if isinstance(value, (int, float)) and not isinstance(value, bool) else None
+
+
+# DROPS FROM A SIGN-OFF REPORT
+# The worst drop of the level, and that of each rail from the items drop/NET.
+def drops(path):
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except (OSError, ValueError) as error:
+        could_not_run(f"{path}: {error}")
+    check = report.get("checks", {}).get("ir")
+    if not isinstance(check, dict):
+        could_not_run(f"{path} has no ir check")
+    worst = number(check.get("figures", {}).get("ir_drop_pct"))
+    if worst is None:
+        worst = number(report.get("figures", {}).get("ir_drop_pct"))
+    if worst is None:
+        could_not_run(f"{path} has no figure ir_drop_pct (ir: {check.get('status')})")
+    rails = {}
+    for item in check.get("items", []):
+        if not item.get("name", "").startswith("drop/"):
+            continue
+        found = re.match(r"([-+0-9.eE]+) %", item.get("text", ""))
+        if not found:
+            could_not_run(f"{path}: unparsed item {item.get('name')}: {item.get('text')!r}")
+        rails[item["name"][len("drop/"):]] = float(found[1])
+    if not rails or abs(max(rails.values()) - worst) > 1e-3 * max(1.0, worst):
+        could_not_run(f"{path}: the rails {rails} do not give the figure {worst}")
+    return report.get("name"), worst, rails
+
+
+def limit(level):
+    path = f"signoff/{level}.limits.toml"
+    try:
+        with open(path, "rb") as stream:
+            value = tomllib.load(stream).get("limits", {}).get("ir_drop_pct")
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        could_not_run(f"{path}: {error}")
+    if number(value) is None:
+        could_not_run(f"{path} has no ir_drop_pct")
+    return value
+
+
+if len(sys.argv) != 3:
+    could_not_run("usage: ir_split.py TILE_REPORT TOP_REPORT")
+
+results = {}
+for level, path in zip(LEVELS, sys.argv[1:]):
+    name, worst, rails = drops(path)
+    if name != level:
+        could_not_run(f"{path} is the report of {name}, not of {level}")
+    results[level] = (worst, rails, limit(level))
+
+# SUM OF THE LEVELS
+# The worst drops of the two levels are added, wherever they lie, because the
+# top's drop at a tile's supply pins adds to every drop inside that tile.
+(tile, tile_rails, tile_limit), (top, top_rails, top_limit) = results["aln_tile"], results["aln_top"]
+if tile_rails.keys() != top_rails.keys():
+    could_not_run(f"the levels have different rails: {sorted(tile_rails)} and {sorted(top_rails)}")
+for rail in sorted(tile_rails):
+    print(f"ir_split {rail}: tile {tile_rails[rail]:.2f}% + top {top_rails[rail]:.2f}% = "
+          f"{tile_rails[rail] + top_rails[rail]:.2f}% of the supply")
+print(f"ir_split: tile {tile:.2f}% (limit {tile_limit:.1f}%) + top {top:.2f}% (limit {top_limit:.1f}%) = "
+      f"{tile + top:.2f}%, at most {TOTAL_PCT:.1f}%")
+misses = []
+if tile + top > TOTAL_PCT:
+    misses.append(f"{tile + top:.2f}% in all")
+if tile_limit + top_limit > TOTAL_PCT:
+    misses.append(f"the levels' limits add up to {tile_limit + top_limit:.1f}%")
+
+if misses:
+    print("FAIL ir_split: " + ", ".join(misses))
+    sys.exit(1)
+print("ir_split: PASS")

@@ -1,0 +1,130 @@
+import argparse
+import re
+import sys
+
+IDLE_MAX_PCT = 15.0
+PARTIAL_MAX_PCT = 65.0
+MIN_ANNOTATED = 0.95
+# A level read without its extraction leaves over 17,000 drivers bare.
+MAX_BARE_DRIVERS = 1000
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+CLOCK_PINS = ("CLK", "GCLK")
+
+
+def cannot_run(message):
+    print(f"power_ratio: FAIL: {message}")
+    print("POWER_RATIO FAIL")
+    sys.exit(2)
+
+
+# POWER REPORT
+# Standard cells are every group but the macros and pads, in the total column.
+def read_power(path):
+    number = r"(-?[0-9.]+(?:e[-+]?[0-9]+)?)"
+    row = re.compile(rf"^(\w+)\s+{number}\s+{number}\s+{number}\s+{number}\s+[0-9.]+%$")
+    groups = {}
+    annotated = None
+    unannotated = None
+    bare_drivers = None
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        cannot_run(f"cannot read {path}: {error}")
+    for line in lines:
+        match = row.match(line.strip())
+        if match and match.group(1) in GROUPS:
+            groups[match.group(1)] = float(match.group(5))
+        match = re.match(r"^saif\s+(\d+)$", line.strip())
+        if match:
+            annotated = int(match.group(1))
+        match = re.match(r"^unannotated\s+(\d+)$", line.strip())
+        if match:
+            unannotated = int(match.group(1))
+        match = re.match(r"^Found (\d+) unannotated drivers\.$", line.strip())
+        if match:
+            bare_drivers = int(match.group(1))
+    missing = [group for group in GROUPS if group not in groups]
+    if missing or annotated is None or unannotated is None:
+        cannot_run(f"{path} lacks {', '.join(missing) or 'the annotation counts'}")
+    total = sum(groups[group] for group in GROUPS[:-1])
+    if abs(total - groups["Total"]) > 0.01 * groups["Total"]:
+        cannot_run(f"{path}: the groups add up to {total:.4e} W, the total reads {groups['Total']:.4e} W")
+    share = annotated / max(annotated + unannotated, 1)
+    if share < MIN_ANNOTATED:
+        cannot_run(f"{path}: activity on {100 * share:.1f}% of the pins only")
+    if bare_drivers is not None and bare_drivers > MAX_BARE_DRIVERS:
+        cannot_run(f"{path}: {bare_drivers} drivers have no parasitics")
+    cells = groups["Total"] - groups["Macro"] - groups["Pad"]
+    return cells, groups, annotated, unannotated
+
+
+# ACTIVITY
+# Pins that are unknown for part of the window: none may be a clock pin, because
+# a gated clock that is unknown would hide its registers' power.
+def read_activity(path, window_ps):
+    net = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\)")
+    nets = 0
+    unknown = 0
+    unknown_clocks = 0
+    duration = None
+    try:
+        with open(path) as activity:
+            for line in activity:
+                match = net.match(line)
+                if match:
+                    nets += 1
+                    if int(match.group(4)) > 0:
+                        unknown += 1
+                        unknown_clocks += match.group(1) in CLOCK_PINS
+                elif line.startswith("(DURATION"):
+                    duration = int(line.split()[1].rstrip(")"))
+    except OSError as error:
+        cannot_run(f"cannot read {path}: {error}")
+    if duration is None or nets == 0:
+        cannot_run(f"{path} is not a complete activity file")
+    if abs(duration - window_ps) > 0.005 * window_ps:
+        cannot_run(f"{path} covers {duration} ps of a {window_ps} ps window")
+    if unknown_clocks:
+        cannot_run(f"{path}: {unknown_clocks} clock pins are unknown in the window")
+    return nets, unknown
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", nargs=4, action="append", metavar=("NAME", "WINDOW_PS", "ACTIVITY", "REPORT"),
+                        required=True)
+    parser.add_argument("--tile", metavar="REPORT", required=True)
+    args = parser.parse_args()
+
+    cells = {}
+    for name, window, activity, report in args.run:
+        nets, unknown = read_activity(activity, int(window))
+        cells[name], groups, annotated, unannotated = read_power(report)
+        print(f"power_ratio: {name}: standard cells {1e3 * cells[name]:.3f} mW "
+              f"(sequential {1e3 * groups['Sequential']:.3f}, combinational {1e3 * groups['Combinational']:.3f}, "
+              f"clock {1e3 * groups['Clock']:.3f}), macros {1e3 * groups['Macro']:.3f} mW, "
+              f"{int(window) / 1e3:.0f} ns window, {annotated} pins annotated and {unannotated} not, "
+              f"{100 * unknown / nets:.1f}% of the nets unknown for part of it")
+    for name in ("workload", "idle", "partial_load"):
+        if name not in cells:
+            cannot_run(f"no {name} run")
+
+    tile, groups, _, _ = read_power(args.tile)
+    print(f"power_ratio: aln_tile u_tile0 at full load: standard cells {1e3 * tile:.3f} mW")
+
+    # RATIOS
+    full = cells["workload"]
+    if full <= 0:
+        cannot_run("no power at full load")
+    failed = 0
+    for name, key, limit in (("idle", "idle_power_pct", IDLE_MAX_PCT),
+                             ("partial_load", "partial_power_pct", PARTIAL_MAX_PCT)):
+        percent = 100 * cells[name] / full
+        verdict = "PASS" if percent <= limit else "FAIL"
+        failed += verdict == "FAIL"
+        print(f"{key} {percent:.1f} (at most {limit:.0f}) {verdict}")
+    print("POWER_RATIO PASS" if failed == 0 else "POWER_RATIO FAIL")
+    sys.exit(1 if failed else 0)
+
+
+main()

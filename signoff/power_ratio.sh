@@ -1,0 +1,80 @@
+#!/bin/bash
+set -uo pipefail
+check=power_ratio
+source signoff/gate_level.sh
+
+work=${1:?usage: signoff/power_ratio.sh WORK_FOLDER}
+mkdir -p "$work" || cannot_run "cannot make $work"
+need_variable CHECK_SIM_NETLIST CHECK_SIM_ACTIVITY CHECK_LAYOUT TILE_BUILD TOP_BUILD LIB_FILES_TYPICAL \
+  MACRO_LIB_FILES_ALL
+
+# NETLISTS
+cell_models "$work/cells.v"
+signoff_netlist "$TILE_BUILD" aln_tile
+echo "power_ratio: aln_tile $netlist, parasitics ${parasitics:-none}"
+snapshot "$netlist" "$work"
+tile_netlist=$copy
+tile_parasitics=''
+[ -n "$parasitics" ] && snapshot "$parasitics" "$work" && tile_parasitics=$copy
+
+signoff_netlist "$TOP_BUILD" aln_top
+echo "power_ratio: aln_top $netlist, parasitics ${parasitics:-none}"
+snapshot "$netlist" "$work"
+top_netlist=$copy
+top_parasitics=''
+[ -n "$parasitics" ] && snapshot "$parasitics" "$work" && top_parasitics=$copy
+printf '%s\n' "$work/cells.v" signoff/clock_gate_model.v tb/models/*.sv "$tile_netlist" "$top_netlist" \
+  rtl/aln_pkg.sv tb/aln_tb.sv > "$work/files.f"
+
+top_pairs=''
+if [ -n "$tile_parasitics" ]; then
+  for tile in 0 1 2 3 4 5 6 7; do
+    top_pairs="$top_pairs u_tile$tile $tile_parasitics"
+  done
+fi
+[ -n "$top_parasitics" ] && top_pairs="$top_pairs . $top_parasitics"
+tile_pairs=''
+[ -n "$tile_parasitics" ] && tile_pairs=". $tile_parasitics"
+
+# power LOG TOP NETLISTS SDC PARASITICS SCOPE ACTIVITY
+power() {
+  export POWER_TOP=$2 POWER_NETLISTS=$3 POWER_SDC=$4 POWER_PARASITICS=$5 POWER_SCOPE=$6 POWER_ACTIVITY=$7
+  eval "$CHECK_LAYOUT signoff/power_ratio.tcl" > "$1" 2>&1 || cannot_run "power analysis failed, see $1"
+}
+
+# RUNS
+# Each run passes on the netlists first and prints its steady-state window, whose
+# activity a second run of the same seed then records.
+run_arguments=()
+for test in workload idle partial_load; do
+  log=$work/$test.log
+  start=$SECONDS
+  timeout 3600 bash -c "$CHECK_SIM_NETLIST -f $work/files.f --top aln_tb +test=$test" > "$log" 2>&1
+  status=$?
+  [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log" \
+    || cannot_run "$test does not pass on the netlists (status $status), see $log"
+  from_ns=$(sed -nE 's/^FIGURE power_from_ns ([0-9]+)$/\1/p' "$log")
+  to_ns=$(sed -nE 's/^FIGURE power_to_ns ([0-9]+)$/\1/p' "$log")
+  [[ $from_ns =~ ^[0-9]+$ && $to_ns =~ ^[0-9]+$ && $to_ns -gt $from_ns ]] \
+    || cannot_run "$test prints no power window, see $log"
+
+  # The run ends at the window's end, so the simulator's status is not read.
+  export activity_file=$work/$test.saif from_ps=$((from_ns * 1000)) to_ps=$((to_ns * 1000))
+  rm -f "$activity_file"
+  timeout 3600 bash -c "$CHECK_SIM_ACTIVITY -f $work/files.f --top aln_tb +test=$test" > "$work/$test.activity.log" 2>&1
+  [ $? -eq 124 ] && cannot_run "the activity run of $test timed out"
+  grep -qiE 'error|fatal|BENCH FAIL' "$work/$test.activity.log" \
+    && cannot_run "the activity run of $test failed, see $work/$test.activity.log"
+  need_file "$activity_file"
+
+  power "$work/$test.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top.func.sdc "$top_pairs" \
+    aln_tb/dut "$activity_file"
+  run_arguments+=(--run "$test" $((to_ps - from_ps)) "$activity_file" "$work/$test.power.log")
+  echo "power_ratio: $test window $from_ns to $to_ns ns, $((SECONDS - start)) s"
+done
+
+# The first tile alone, as the tile's own sign-off sees it.
+power "$work/tile.power.log" aln_tile "$tile_netlist" constraints/aln_tile.func.sdc "$tile_pairs" \
+  aln_tb/dut/u_tile0 "$work/workload.saif"
+
+python3 signoff/power_ratio.py "${run_arguments[@]}" --tile "$work/tile.power.log"
