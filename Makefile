@@ -46,6 +46,11 @@ rtl_of = $(or $(shell python3 -c 'import json,sys; print(" ".join(json.load(open
 TILE_RTL ?= $(call rtl_of,designs/aln_tile.json)
 TOP_RTL ?= $(call rtl_of,design.json)
 
+# STAGE LOG CHECK
+# A placed stage fails on an unconstrained endpoint or on a constraint that
+# matched no object, as its log reports them.
+check_stage_log = ! grep -hE "There are [0-9]+ unconstrained endpoints|\[WARNING STA-[0-9]+\] .* not found" $(1) || { echo "$(1): unconstrained endpoints or unmatched constraints"; exit 1; }
+
 # CONTENT STAMPS
 # A stage depends on a stamp that holds the hashes of its inputs and settings.
 # The stamp is rewritten only when that content changes, so a stage reruns on new
@@ -124,6 +129,7 @@ $(TILE)/3_place.stamp: $(TILE)/2_pdn.odb FORCE
 $(TILE)/3_place.odb: $(TILE)/3_place.stamp
 	$(call run_pnr,flow/aln_tile/place.tcl,$(TILE)/3_place.log)
 	@grep -h "^3_place:" $(TILE)/3_place.log
+	$(call check_stage_log,$(TILE)/3_place.log)
 
 $(TILE)/3_place.def: $(TILE)/3_place.odb
 
@@ -288,6 +294,7 @@ $(TOP)/3_place.stamp: $(TOP)/2_pdn.odb FORCE
 $(TOP)/3_place.odb: $(TOP)/3_place.stamp
 	$(call run_pnr,flow/aln_top/place.tcl,$(TOP)/3_place.log)
 	@grep -h "^3_place:" $(TOP)/3_place.log
+	$(call check_stage_log,$(TOP)/3_place.log)
 
 $(TOP)/3_place.def: $(TOP)/3_place.odb
 
@@ -378,6 +385,8 @@ runs/aln_top_routed.png: $(TOP)/6_final.def $(TOP)/6_final.odb flow/aln_top/pict
 CI := build/ci
 
 # The function checks and the layout run side by side, as they share no files.
+# The top is placed in a make of its own, once the tile's views exist, because
+# the top reads the tile's slow view only if it is there when make starts.
 .PHONY: ci ci-function ci-layout ci-early
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
@@ -388,7 +397,8 @@ ci-function:
 	signoff run signoff/aln_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI)/aln_tile-function
 
 ci-layout:
-	$(MAKE) aln_tile-place aln_tile-equiv-place aln_top-place
+	$(MAKE) aln_tile-place aln_tile-equiv-place aln_tile-views
+	$(MAKE) aln_top-place
 	$(MAKE) check-floorplan
 
 ci-early:

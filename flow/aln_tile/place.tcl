@@ -17,6 +17,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+check_stage
 
 estimate_parasitics -placement
 report_stage 3_place

@@ -31,8 +31,7 @@ report_checks -path_delay max -group_path_count 20 -fields {cap fanout} -digits 
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_stage
 
 estimate_parasitics -placement
 report_stage 3_place

@@ -39,3 +39,39 @@ proc report_stage {name} {
   puts $file $summary
   close $file
 }
+
+# STAGE CHECKS
+# The Makefile fails a placed stage on the warnings that check_setup and the
+# constraint reader print (unconstrained endpoints, objects that a constraint
+# did not find). This procedure stops the stage itself on a macro outside the
+# core or over another macro, and on a supply pin that is on no net.
+proc check_stage {} {
+  check_setup -verbose -unconstrained_endpoints
+
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        error "check_stage: supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      }
+    }
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "check_stage: macro [$inst getName] lies outside the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "check_stage: macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
+
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
