@@ -253,23 +253,14 @@ $(TOP_NETLIST): $(TOP_SYNTH).stamp
 	$(call run_synth,$(TOP_SYNTH)/synth.log)
 
 # TOP LAYOUT
-# The tile enters as its abstract and, once written, its slow timing view. The
-# top is placed on those of the routed tile, or with TILE_VIEWS_FROM=place on
-# those of the placed tile, so that a run through placement alone never starts
-# the tile's tree and router. The stages from the clock tree on always take the
-# routed tile's views.
+# The tile enters as the abstract and the slow timing view of its routed
+# layout, which the top's floorplan waits for.
 export TOP_BUILD := $(TOP)
-TILE_VIEWS_FROM ?= final
-ifeq ($(TILE_VIEWS_FROM),place)
-TILE_LEF := $(TILE)/aln_tile.placed.lef
-TILE_SLOW_LIB := $(TILE)/aln_tile_slow.placed.lib
-else
 TILE_LEF := $(TILE)/aln_tile.lef
 TILE_SLOW_LIB := $(TILE)/aln_tile_slow.lib
-endif
 $(TOP)/%: export CORNERS := slow
 $(TOP)/%: export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(TILE_LEF)
-$(TOP)/%: export MACRO_LIB_FILES := $(MACRO_LIB_FILES_ALL) $(wildcard $(TILE_SLOW_LIB))
+$(TOP)/%: export MACRO_LIB_FILES := $(MACRO_LIB_FILES_ALL) $(TILE_SLOW_LIB)
 runs/aln_top_placed.png: export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(TILE_LEF)
 TOP_SETUP := flow/aln_top/setup.tcl $(COMMON_FLOW)
 
@@ -279,8 +270,8 @@ aln_top-pdn: $(TOP)/2_pdn.odb
 aln_top-place: $(TOP)/3_place.odb runs/aln_top_placed.png
 aln_top-picture: runs/aln_top_placed.png
 
-$(TOP)/1_floorplan.stamp: $(TOP_NETLIST) $(TILE_LEF) FORCE
-	$(call write_stamp,$(TOP_NETLIST) $(TILE_LEF) $(wildcard $(TILE_SLOW_LIB)) $(TOP_SDC) $(TOP_SETUP) flow/aln_top/floorplan.tcl,$(LAYOUT_DONT_USE))
+$(TOP)/1_floorplan.stamp: $(TOP_NETLIST) $(TILE_LEF) $(TILE_SLOW_LIB) FORCE
+	$(call write_stamp,$(TOP_NETLIST) $(TILE_LEF) $(TILE_SLOW_LIB) $(TOP_SDC) $(TOP_SETUP) flow/aln_top/floorplan.tcl,$(LAYOUT_DONT_USE))
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.stamp
 	$(call run_pnr,flow/aln_top/floorplan.tcl,$(TOP)/1_floorplan.log)
 
@@ -385,8 +376,6 @@ runs/aln_top_routed.png: $(TOP)/6_final.def $(TOP)/6_final.odb flow/aln_top/pict
 CI := build/ci
 
 # The function checks and the layout run side by side, as they share no files.
-# The top is placed in a make of its own, once the tile's views exist, because
-# the top reads the tile's slow view only if it is there when make starts.
 .PHONY: ci ci-function ci-layout ci-early
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
@@ -397,8 +386,7 @@ ci-function:
 	signoff run signoff/aln_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI)/aln_tile-function
 
 ci-layout:
-	$(MAKE) aln_tile-place aln_tile-equiv-place aln_tile-views
-	$(MAKE) aln_top-place
+	$(MAKE) aln_tile-place aln_tile-equiv-place aln_top-place
 	$(MAKE) check-floorplan
 
 ci-early:
