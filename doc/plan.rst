@@ -615,6 +615,28 @@ column grew from 109.92 and 107.92 um by 17.18 um and snapped to 127.44 and
 197.856 x 105.84 um and an L core of 94,969 um2 at 53.9% entering placement.
 These sizes follow the top's cell area until RTL freeze.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``558e775``, the last RTL change, made after the
+first placed and routed runs of both levels. From then on an RTL change needs a
+reason from a report, a review or a failing test.
+
+The outline follows from the utilization targets on the netlists synthesized
+from that commit, as derived above:
+
+- Tile: 2,469.6 um2 of cells with their scan flops and taps over 0.58 gives a
+  core of 92.448 x 46.440 um (172 rows of 1,712 sites) and a die of
+  93.528 x 47.520 um.
+- Top: 3,513 um2 of the top's own cells, about 548 um2 of taps and
+  47,143 um2 of macros (eight tiles whole and nine SRAMs) over 0.54 need an L
+  of 94,969 um2. The die's bounding box is 525.312 x 226.8 um, and the notch
+  is 197.856 x 105.84 um at the north-east corner, from x = 325.296 um and
+  y = 118.8 um to the corner. The hub row is 127.44 um tall and the hub
+  column 125.28 um wide.
+
+A rebuild from a clean checkout gives the same outline.
+
 Broadcast
 ---------
 
@@ -814,8 +836,8 @@ Power grid and IR drop
 - Macros are taken at their full-access power as given under Memories.
 
 
-Targets and first figures
-=========================
+Targets and measured figures
+============================
 
 Every figure names the run that made it, by its record in runs/, where the
 table of runs is kept. Figures that rest on the SRAM views are estimates.
@@ -826,7 +848,7 @@ table of runs is kept. Figures that rest on the SRAM views are estimates.
 
    * - target
      - limit
-     - first figure
+     - figure
      - run
    * - clip period
      - 64 x (64 + H) + 40 = 5,160
@@ -846,41 +868,44 @@ table of runs is kept. Figures that rest on the SRAM views are estimates.
      - top-01
    * - utilization
      - 58% tile, 54% top
-     - 58% tile and 53.9% top entering placement, 58.9% and 54.5% placed
+     - 57.9% tile and 53.9% top entering placement
      - tile-02, top-02
    * - registers behind a gate
      - at least 90%
      - 99.5% tile, 95.7% top, 98.8% in all
-     - tile-01, top-01
+     - checks-01
    * - SLVT share
      - at most 28%
-     - 9.3% tile, 6.8% top, in synthesis
-     - tile-01, top-01
+     - 9.1% tile, 7.1% top, 8.7% in all
+     - checks-01
    * - channels between tiles
      - at most 12 um
      - 10.8 um
      - top-02, floorplan check
-   * - setup, tile
-     - 943 ps at SS, 30 ps uncertainty, 5% derate
-     - +40.6 ps as placed, ideal clocks
-     - tile-02
-   * - setup, top
+   * - setup and hold, tile
+     - 943 ps at SS, 5% derates, 30 ps setup and 8 ps hold uncertainty
+     - setup +43.0 ps at SS, hold +8.2 ps at FF, sign-off's extraction
+     - tile-04
+   * - setup and hold, top
      - as the tile
-     - -2.7 ps as placed (the blur's sums), ideal clocks, on the routed
-       tile's views
-     - top-02
-   * - hold, routed timing
-     - 8 ps uncertainty at SS and FF
-     - recorded with the routing runs
-     - tile and top routing runs
+     - setup +31.4 ps at SS, hold +5.5 ps at FF, the flow's extraction
+     - top-03, top-04
+   * - flat timing across the levels
+     - as the tile
+     - setup +27.1 ps at SS, hold +3.6 ps at FF
+     - checks-01
    * - IR drop, sign-off
      - 1.0% tile, 2.0% top
-     - recorded when run
-     - sign-off of each level
-   * - idle and partial-load power
-     - 15% and 65% of full load
-     - recorded when measured on the final netlists
-     - ``idle``, ``partial_load`` and ``workload`` activity
+     - tile 0.38%; top 4.77% (VDD) and 3.32% (VSS), over its share
+     - tile-04, top-04
+   * - idle power
+     - at most 15% of full load
+     - 4.4% (3.07 of 69.58 mW at TT)
+     - checks-01
+   * - partial-load power
+     - at most 65% of full load
+     - 54.1% (37.63 of 69.58 mW at TT)
+     - checks-01
 
 
 Verification

@@ -63,6 +63,63 @@ run reported them. Each run has a short record beside this file.
      - 
      - 
      - 5,122 cycles a clip
+   * - tile-03
+     - aln_tile
+     - routed and filled
+     - +36.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 router violations
+     - 2,629 um2 of cells, 61.2%
+   * - tile-04
+     - aln_tile
+     - full sign-off, OPEN
+     - +43.0
+     - 0
+     - +8.2 (FF)
+     - not recorded
+     - 0 (8,966 stock markers)
+     - 4,444 um2 die, 61.2%
+   * - top-03
+     - aln_top
+     - routed, GDS, partial sign-off
+     - +31.4
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 router violations
+     - 52,471 um2 of cells, 45.3%
+   * - top-04
+     - aln_top
+     - full sign-off, FAIL (ir, structure)
+     - +39.5
+     - 0
+     - +8.3 (FF)
+     - not recorded
+     - 0 (64,660 stock markers)
+     - 119,141 um2 die, 45.3%
+   * - checks-01
+     - both
+     - own checks on the final layouts
+     - +27.1 (flat)
+     - 0
+     - +3.6 (flat, FF)
+     - 
+     - 
+     - tile 61.2%, top 55.4%
+   * - ci-01
+     - both
+     - CI through global placement
+     - -2.2 (top)
+     - -2
+     -
+     -
+     - not routed
+     - gates seen to fail twice
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
+``aln_tile_routed.png`` and ``aln_top_routed.png`` are made from the final
+databases. Short excerpts of the sign-off runs' printed summaries are kept in
+``signoff-excerpts/``.
