@@ -16,11 +16,13 @@ set_voltage_domain -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, M5 and M6 straps over the rows, then M7 and the M8/M9 mesh
 # over the whole L. M9 is where the supply comes in, so its straps are the pins.
+# M6 runs at half the M5 pitch, which doubles the vias into the tiles' M5 pins:
+# a tile draws about twice the current per area of the logic around it.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $rail_strap_pitch -offset [expr {$rail_strap_pitch / 2}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $rail_strap_pitch -offset [expr {$rail_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$rail_strap_pitch / 2}] -offset [expr {$rail_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $upper_strap_pitch -offset [expr {3 * $upper_strap_pitch / 4}]

@@ -27,6 +27,9 @@ save_stage 5_1_grt
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/5_2_route.drc.rpt
+set file [open $build/reports/5_2_route.drc.rpt]
+puts "5_2_route: [regexp -all {violation type} [read $file]] router violations"
+close $file
 
 # FILL
 # Every gap is filled, so that each row's wells run unbroken from tap to tap,

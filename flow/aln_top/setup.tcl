@@ -38,8 +38,10 @@ set halo 2.16
 set tap_distance 25
 
 # POWER GRID
+# M7 to M9 share the M5 pitch, so that every bump pad lands on two M9 straps of
+# its net and the drop stays inside the top's 2% of the supply.
 set rail_strap_pitch 10.8
-set upper_strap_pitch 21.6
+set upper_strap_pitch 10.8
 
 # PLACEMENT
 set place_density 0.60
