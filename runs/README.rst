@@ -117,6 +117,15 @@ run reported them. Each run has a short record beside this file.
      -
      - not routed
      - gates seen to fail twice
+   * - tile-05
+     - aln_tile
+     - make signoff from a clean clone, OPEN but for the record row
+     - +43.0
+     - 0
+     - +8.2 (FF)
+     - not recorded
+     - 0
+     - same figures as tile-04
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.

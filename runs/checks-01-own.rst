@@ -371,3 +371,22 @@ Not checked
 - Power at SS or FF, and from a two-state random start.
 - The branch for a line that cannot be parsed was not provoked on purpose in
   the timing checks. It shares the exit 2 path with the others.
+
+Flat timing and IR split on the sign-off runs
+---------------------------------------------
+
+Once the full runs of both levels existed (tile-04, top-04), we ran flat
+timing on sign-off's own netlists and extraction, and the IR split on their
+reports:
+
+::
+
+    flat_timing func SS: setup WNS 38.9 ps TNS 0.0 ps, hold WNS 26.2 ps TNS 0.0 ps, 0 drivers unannotated
+    flat_timing func FF: setup WNS 242.4 ps TNS 0.0 ps, hold WNS 8.2 ps TNS 0.0 ps, 0 drivers unannotated
+    flat_timing shift FF: setup WNS 804.4 ps TNS 0.0 ps, hold WNS 8.2 ps TNS 0.0 ps, 0 drivers unannotated
+    flat_timing: PASS
+    ir_split: tile 0.38% (limit 1.0%) + top 4.77% (limit 2.0%) = 5.15%, at most 3.0%
+    FAIL ir_split: 5.15% in all
+
+The IR split fails with the top's first grid (top-04), and is not yet rerun on
+a full run of the reworked grid (top-05).
