@@ -363,8 +363,8 @@ Every check was run once on a bad input and failed as it should.
 Not checked
 -----------
 
-- Flat timing on sign-off's own extraction of the top, and the IR split on
-  the two real reports, have not been run.
+- Flat timing and the IR split were run on sign-off's runs of the first
+  grid (below), not yet on a full run of the reworked grid.
 - The TT corner is not timed flat.
 - The reset check is not run on the final netlists, where it would fail on
   the tile chains' scan outputs only.
