@@ -355,8 +355,8 @@ $(TOP)/6_final.def $(TOP)/6_final.spef $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 # The tiles take their drawing from the tile's GDS. The SRAMs have no layout in
 # the kit and stay empty cells.
-$(TOP)/aln_top.gds: $(TOP)/6_final.def $(TOP)/6_final.odb $(TILE)/aln_tile.gds $(TILE)/aln_tile.lef flow/aln_top/gds.py
-	python3 flow/aln_top/gds.py --def $< --out $@ --top aln_top \
+$(TOP)/aln_top.gds: $(TOP)/6_final.def $(TOP)/6_final.odb $(TILE)/aln_tile.gds $(TILE)/aln_tile.lef flow/common/gds.py
+	python3 flow/common/gds.py --def $< --out $@ --top aln_top \
 		--lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES_ALL) $(TILE)/aln_tile.lef \
 		--gds $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(TILE)/aln_tile.gds \
 		--black-boxes 'fakeram*' > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; exit 1; }

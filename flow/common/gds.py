@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import os
 import sys
 
@@ -6,12 +7,13 @@ import klayout.db as db
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the cells' own layouts.")
+    parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the layouts of its cells and hardened blocks.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' LEFs")
-    parser.add_argument("--gds", nargs="+", required=True, help="the cells' layouts")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' and macros' LEFs")
+    parser.add_argument("--gds", nargs="+", required=True, help="the layouts of the cells and the hardened blocks")
+    parser.add_argument("--black-boxes", nargs="*", default=[], help="masters, as patterns, that have no layout of their own")
     parser.add_argument("--tech", default=os.path.join(os.environ.get("PLATFORM_DIR", ""), "KLayout", "asap7.lyt"))
     arguments = parser.parse_args()
 
@@ -25,9 +27,10 @@ def main():
     config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     config.read_lef_with_def = False
 
-    # CELL LAYOUTS
-    # Cells come from their GDS and never from LEF geometry, so that every instance
-    # is the library's own drawing.
+    # CELL AND BLOCK LAYOUTS
+    # Every instance takes its drawing from a GDS and never from LEF geometry. A
+    # block's GDS brings its own cells along, which the merge may rename (NAME$1)
+    # where they clash with the library's.
     libraries = []
     for path in arguments.gds:
         library = db.Layout()
@@ -41,13 +44,23 @@ def main():
     layout.read(arguments.def_file, options)
 
     # CHECKS
+    # The SRAMs have no layout in the kit and stay empty cells, which sign-off
+    # reads as black boxes by their LEF pins.
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [arguments.top]:
         sys.exit(f"gds: top cells {tops}, expected only {arguments.top}")
     top = layout.cell(arguments.top)
-    empty = sorted({layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).bbox().empty()})
+    empty = []
+    for index in top.each_child_cell():
+        cell = layout.cell(index)
+        if not cell.bbox().empty():
+            continue
+        if any(fnmatch.fnmatch(cell.name, pattern) for pattern in arguments.black_boxes):
+            cell.ghost_cell = False
+        else:
+            empty.append(cell.name)
     if empty:
-        sys.exit(f"gds: {len(empty)} cells have no layout: {' '.join(empty[:10])}")
+        sys.exit(f"gds: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:10])}")
     instances = sum(1 for _ in top.each_inst())
 
     save = db.SaveLayoutOptions()
