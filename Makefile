@@ -386,7 +386,7 @@ ci-function:
 	signoff run signoff/aln_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI)/aln_tile-function
 
 ci-layout:
-	$(MAKE) aln_tile-place aln_tile-equiv-place aln_top-place
+	$(MAKE) aln_tile-place aln_tile-equiv-place aln_tile-views aln_top-place
 	$(MAKE) check-floorplan
 
 ci-early:
