@@ -126,6 +126,15 @@ run reported them. Each run has a short record beside this file.
      - not recorded
      - 0
      - same figures as tile-04
+   * - top-05
+     - aln_top
+     - grid reworked, routed, sign-off of grid and IR
+     - +37.5 (flow)
+     - 0
+     - +8.8 (FF, flow)
+     - 0
+     - 0 router violations
+     - IR 1.46%
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
