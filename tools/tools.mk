@@ -7,7 +7,7 @@ VIEWER := openroad
 
 # SYNTHESIS
 # The script reads its settings from the exported SYNTH_* variables. Constraints
-# that source the sign-off helper need its folder readable.
+# that source the sign-off command's SDC procedures need its folder readable.
 run_synth = TMPDIR=/tmp $(SYNTH) tools/synth.tcl > $(1) 2>&1 && grep -h "FLOW-040\|PROOF-001" $(1)
 
 # LAYOUT
