@@ -34,3 +34,8 @@ seen to fail twice:
   the tiles as black boxes, with nothing to tell. CI now builds the tile's
   views first and places the top in a make of its own, and the top's
   placement then passed the gate (setup -2.2 ps, TNS -2 ps at SS).
+
+The test command was run again on a fresh clone of commit ``1c4822a``, with
+the tile's views of every corner built before the top is placed, and passed
+in 12 min 55 s: function checks, both levels through placement, the tile's
+equivalence, both floorplan checks and both early sign-off runs.
