@@ -896,8 +896,9 @@ table of runs is kept. Figures that rest on the SRAM views are estimates.
      - checks-01
    * - IR drop, sign-off
      - 1.0% tile, 2.0% top
-     - tile 0.38%; top 4.77% (VDD) and 3.32% (VSS), over its share
-     - tile-04, top-04
+     - tile 0.38%; top 4.77% (VDD) on the first grid, 1.46% (VDD) and 1.29%
+       (VSS) on the reworked grid
+     - tile-04, top-04, top-05
    * - idle power
      - at most 15% of full load
      - 4.4% (3.07 of 69.58 mW at TT)

@@ -46,5 +46,20 @@ Sign-off's grid and IR checks on the rebuilt top then passed with
 moves the timing little: extracted SS setup +37.5 ps, FF hold +8.8 ps, no
 overflow and no router violations.
 
-Not run at this record: a full sign-off of the rebuilt top. Until one passes,
-its IR, the IR split and the record stay on the pending list.
+A full sign-off of the rebuilt top followed. Every check that had ended by
+the time of this record passed, the IR drop among them (1.46% on VDD, 1.29% on
+VSS, fed at the 150 points of each rail's bumps):
+
+::
+
+    PASS  slack        42 of 42 items passed, 1542 s
+    PASS  clocks       16 of 16 items passed, 2041 s
+    PASS  sdc          21 of 21 items passed, 2042 s
+    FAIL  ir           2 of 3 items passed, 2079 s
+            fail pending/*: nothing fails under the pending row aln_top:ir: remove the row
+    PASS  routing      6 of 6 items passed, 2650 s
+
+The ir check failed only on our own pending row, which is removed. With the
+tile's 0.38%, the two levels drop 1.84% in all against 3.0%. The run's drc
+and mutants checks had not ended at this record, and its verdict is not
+recorded here, so the top's record row stays on the pending list.
