@@ -59,7 +59,22 @@ VSS, fed at the 150 points of each rail's bumps):
             fail pending/*: nothing fails under the pending row aln_top:ir: remove the row
     PASS  routing      6 of 6 items passed, 2650 s
 
-The ir check failed only on our own pending row, which is removed. With the
-tile's 0.38%, the two levels drop 1.84% in all against 3.0%. The run's drc
-and mutants checks had not ended at this record, and its verdict is not
-recorded here, so the top's record row stays on the pending list.
+The ir check failed only on our own pending row, which is removed. The run
+ended with 27 checks passed, drc and mutants among them, and open only on
+levels (the tile's own run is open) and record:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 3609 s
+    PASS  drc          3 of 3 items passed, 4482 s
+    SIGNOFF FAIL aln_top (not signed off): 27 passed; failed: ir; open: levels, record
+
+The IR split on this run's report and the tile's passes:
+
+::
+
+    ir_split: tile 0.38% (limit 1.0%) + top 1.46% (limit 2.0%) = 1.84%, at most 3.0%
+    ir_split: PASS
+
+The top's figures were not recorded with ``--record`` in this run, so its
+record row stays on the pending list.
