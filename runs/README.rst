@@ -128,7 +128,7 @@ run reported them. Each run has a short record beside this file.
      - same figures as tile-04
    * - top-05
      - aln_top
-     - grid reworked, routed, sign-off of grid and IR
+     - grid reworked, full sign-off, open on levels and record
      - +37.5 (flow)
      - 0
      - +8.8 (FF, flow)
