@@ -220,6 +220,14 @@ Clip k and window k (the k-th rectangle clip and the k-th complete window since
 the last core reset) are paired. Rectangles and windows may arrive in any order
 relative to each other.
 
+Neither stream carries a clip number, and a core reset discards every clip and
+window that has not given a result. After a core reset both senders must
+therefore restart with the same clip, the rectangle sender from its first
+rectangle and the image sender from beat 0 of its window. Normally this is the
+oldest clip whose result was not taken. A sender that restarts with any other
+clip pairs every later template with the wrong window, and the block cannot
+detect it.
+
 
 Result stream
 =============
@@ -365,6 +373,7 @@ Core reset alone (``core_rst_n`` low, ring running):
   transfer is on the second.
 - The image writer counts from beat 0 and realigns as specified under Image
   stream.
+- Both senders restart with the same clip, as specified under Image stream.
 - The pending configuration is set to the defaults and then, right after the
   reset, copied from the ring's holding register, so the core takes whatever
   the ring holds. The ring, ``cfg_out`` and a shift in progress are not
@@ -409,6 +418,11 @@ Requests that meet
      - Beats of the broken window are not stored. A sender that restarts at a
        window boundary loses nothing. A sender that goes on out of step has its
        beats dropped up to and including the next ``img_last``.
+   * - core reset while the rectangle stream is clips ahead of the image
+       stream
+     - Every clip and window without a result is lost on both streams. Both
+       senders restart with the same clip, and its result is the first after
+       the reset, with sequence number 0.
    * - core reset while a result is offered
      - The result is lost and ``res_valid`` falls on the first ``core_clk``
        edge after ``core_rst_n`` falls.
@@ -513,6 +527,9 @@ Slots:
   ``bc_pixel``). ``bc_compute``, ``bc_first`` and ``bc_last`` are only
   meaningful with ``bc_enable``. Every ``bc_`` input is registered at the
   tile's edge.
+- ``bc_enable`` belongs to the slot. A tile whose enable falls with the first
+  slot of the next clip still finishes the previous one, so its last products,
+  the capture and the read-out take place as in the table below.
 
 With the controls of a slot on the pins in cycle f:
 

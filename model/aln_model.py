@@ -274,6 +274,45 @@ def clip_result(rects, image, config, lags_h):
     return peak(scores(operand, image, lags_h), config, lags_h)
 
 
+# STREAM PAIRING
+
+class Pairing:
+    """Rectangle clips and image windows, paired by order of arrival since the last core reset.
+
+    Nothing on either stream carries a clip number: the k-th complete clip and the k-th complete window
+    after a core reset make the k-th result, whose sequence number is k modulo 64. A core reset discards
+    every clip and window that has not given a result. After it both senders restart with the same clip,
+    the rectangle sender from that clip's first rectangle and the image sender from beat 0 of its window;
+    a sender that restarts elsewhere shifts every later pair, and the block cannot tell.
+    """
+
+    def __init__(self, lags_h):
+        self.lags_h = lags_h
+        self.core_reset()
+
+    def core_reset(self):
+        self.clips = []
+        self.windows = []
+        self.seq = 0
+
+    def clip(self, rects, config):
+        """A complete clip: its rectangles and the configuration it took at its first rectangle."""
+        self.clips.append((rects, config))
+
+    def window(self, image):
+        self.windows.append(image)
+
+    def results(self):
+        """Result words of every pair that is complete, in clip order."""
+        words = []
+        while self.clips and self.windows:
+            rects, config = self.clips.pop(0)
+            image = self.windows.pop(0)
+            words.append(clip_result(rects, image, config, self.lags_h).word(self.seq))
+            self.seq += 1
+        return words
+
+
 # IMAGE STREAM
 
 def window_beats(image):
