@@ -57,7 +57,8 @@
       "+test=raster",
       "+test=realign",
       "+test=kernel",
-      "+test=peaks"
+      "+test=peaks",
+      "+test=reset_ahead"
     ]
   },
   "spec": "doc/plan.rst",

@@ -134,7 +134,9 @@ Start rules:
   first and last operands. Each accumulator loads, rather than adds, the first
   product of a clip, and the shadow registers take the accumulators once the
   last product has been added.
-- The rectangles of a clip and the image windows pair by order of arrival.
+- The rectangles of a clip and the image windows pair by order of arrival
+  since the last core reset. After a core reset both senders restart with the
+  same clip (*Dresden-ALN interface*, section Image stream).
 - A clip takes the pending configuration when its first rectangle is accepted
   and carries that copy (coefficients, tile enables) with its buffers through
   every stage as ping-pong side data. No clip runs under two configurations.
@@ -750,6 +752,12 @@ group is gated by its own activity, not by the tile enable alone, so an enabled
 tile with no clip is quiet. Every register on a gate's enable path runs on the
 ungated clock, so that no gate can hold its own enable closed.
 
+A clip's tile enables travel with its slots down the broadcast pipeline. A tile
+that the next clip disables therefore keeps its clock until the previous clip's
+last products are added, its shadows have captured them and the unload has read
+them out, about 256 cycles into the next clip. Only the next clip's own slots
+leave the tile alone.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 35 45
@@ -939,13 +947,22 @@ result bit-exact against the model. Its runs are chosen with ``+test=NAME``:
    * - ``backpressure``
      - ``res_ready`` held low over several clip periods
    * - ``config_change``
-     - full to partial to full load with clips in flight, a kernel change, and
-       a clip with every tile disabled
+     - full load, then tiles 0 to 3, tiles 4 to 7, full load with a kernel
+       change and no tile, with clips back to back. Each clip before a drop
+       has its peak in the tiles that the next clip disables, so they must
+       still add, capture and read out after its enable fell. The run checks
+       that results come one feeding period apart, corrected by 2H cycles for
+       each tile of difference in read-out.
    * - ``raster``
      - rectangles back to back in one word and one column, rectangles outside
        the clip and of zero area, saturation, empty clips
    * - ``realign``
      - a core reset in mid-window with the image sender going on
+   * - ``reset_ahead``
+     - a core reset while clip 1 is correlated, clip 2 is in a template
+       buffer, clip 3 in a coverage buffer and the rectangle sender inside
+       clip 4, with the image sender held by ``img_ready`` at window 3. Both
+       senders restart with clip 1.
    * - ``kernel``
      - kernels that do not sum to 4,096, all coefficients at 4,095 on full
        coverage

@@ -145,10 +145,11 @@ def random_image(rng, low=1, high=255):
 # TEST CASES
 
 class Case:
-    def __init__(self, name, lags_h, stalls=(0, 0, 0)):
+    def __init__(self, name, lags_h, stalls=(0, 0, 0), back_to_back=False):
         self.name = name
         self.lags_h = lags_h
         self.stalls = stalls
+        self.back_to_back = back_to_back
         self.clips = []
         self.configs = []
         self.segment_start = None
@@ -199,22 +200,23 @@ class Case:
         core = model.CoreConfig(ring)
         ring.clock(0, 0)
         core.settle()
+        pairing = model.Pairing(self.lags_h)
         results = []
-        seq = 0
         for index, clip in enumerate(self.clips):
             if index == self.segment_start:
+                # Both senders restart with this clip: its first rectangle and beat 0 of its window.
                 core.core_reset()
-                seq = 0
+                pairing.core_reset()
             if clip["action"] is not None:
                 self.apply(ring, core, clip["action"])
             config = core.start_clip()
             rects = [model.decode_rect(word)[0] for word in clip["words"]]
-            result = model.clip_result(rects, clip["image"], config, self.lags_h)
             clip["config"] = config
-            clip["result"] = result
+            clip["result"] = model.clip_result(rects, clip["image"], config, self.lags_h)
             clip["updates"] = model.word_updates(rects)
-            results.append(result.word(seq))
-            seq += 1
+            pairing.clip(rects, config)
+            pairing.window(clip["image"])
+            results.extend(pairing.results())
         return results
 
     def action_word(self, action):
@@ -244,6 +246,7 @@ class Case:
                       segment, segment, self.reset_window, self.reset_beat, self.hold_clip,
                       self.hold_rects]
         plan[11:14] = list(self.stalls)
+        plan[14] = int(self.back_to_back)
         for index, clip in enumerate(self.clips):
             plan[PLAN_CLIP_START + index] = starts[index]
             plan[PLAN_ACTION + index] = self.action_word(clip["action"])
@@ -370,19 +373,60 @@ def case_backpressure(lags_h):
     return case
 
 
+def clip_scores(clip, lags_h):
+    rects = [model.decode_rect(word)[0] for word in clip["words"]]
+    operand = model.template_operand(model.clip_template(rects, clip["config"]))
+    return model.scores(operand, clip["image"], lags_h)
+
+
+def tile_rows(tiles):
+    return [dy for dy in range(model.LAG_ROWS) if (tiles >> (dy // 2)) & 1]
+
+
+def check_dropped_tiles(case):
+    """A clip whose successor disables tiles must depend on those tiles' scores.
+
+    Its peak and the vertical neighbours of the fit lie in the dropped tiles, and the result changes if
+    their score rows were lost: left at zero or at the scores of the last clip that ran those tiles.
+    """
+    case.evaluate()
+    for index, (clip, after) in enumerate(zip(case.clips, case.clips[1:])):
+        dropped = clip["config"].tile_enable & ~after["config"].tile_enable & 0xFF
+        if not dropped:
+            continue
+        result = clip["result"]
+        used = [result.dy] if result.edge_y else [result.dy - 1, result.dy, result.dy + 1]
+        if not set(used) <= set(tile_rows(dropped)):
+            raise RuntimeError(f"{case.name}: clip {index} has its peak outside the tiles "
+                               f"that clip {index + 1} drops")
+        score = clip_scores(clip, case.lags_h)
+        fills = [np.zeros_like(score)]
+        for earlier in reversed(case.clips[:index]):
+            if earlier["config"].tile_enable & dropped == dropped:
+                fills.append(clip_scores(earlier, case.lags_h))
+                break
+        for fill in fills:
+            lost = score.copy()
+            lost[tile_rows(dropped)] = fill[tile_rows(dropped)]
+            if model.peak(lost, clip["config"], case.lags_h) == result:
+                raise RuntimeError(f"{case.name}: clip {index} would not show the loss of the dropped tiles")
+
+
 def case_config_change(lags_h):
     rng = Random(606)
-    case = Case("config_change", lags_h, stalls=(30, 20, 20))
-    partial = model.Config(model.DEFAULT_CONFIG.coefs, 0x0F)
+    # No rectangle or image stalls, so that the feeder goes from each clip straight into the next.
+    case = Case("config_change", lags_h, stalls=(0, 0, 10), back_to_back=True)
+    lower = model.Config(model.DEFAULT_CONFIG.coefs, 0x0F)
+    upper = model.Config(model.DEFAULT_CONFIG.coefs, 0xF0)
     other = model.Config((1403, 1049, 251, 47), 0xFF)
     none = model.Config(model.DEFAULT_CONFIG.coefs, 0x00)
-    actions = [None, (LOAD, case.config(partial)), (LOAD, case.config(other)), (LOAD, case.config(none))]
-    lags = [(8, 9), (4, 10), (10, 6), (6, 6)]
-    for action, lag in zip(actions, lags):
-        rects, image = realistic_clip(rng, lags_h, lag, expect_peak=False)
-        case.clip(rects, image, action)
-    case.evaluate()
-    if case.clips[3]["result"] != model.NO_TILE_RESULT:
+    steps = [(None, model.DEFAULT_CONFIG, (8, 11)), (lower, lower, (5, 4)), (upper, upper, (10, 12)),
+             (other, other, (7, 6)), (none, none, None)]
+    for load, config, lag in steps:
+        rects, image = realistic_clip(rng, lags_h, lag or (6, 6), config, expect_peak=lag is not None)
+        case.clip(rects, image, None if load is None else (LOAD, case.config(load)))
+    check_dropped_tiles(case)
+    if case.clips[-1]["result"] != model.NO_TILE_RESULT:
         raise RuntimeError("config change: the clip with no tile enabled is not the no-tile result")
     return case
 
@@ -571,9 +615,43 @@ def case_realign(lags_h):
     return case
 
 
+def skewed_results(case, first_clip, first_window):
+    """Results after the reset, had the senders resumed with clip first_clip and window first_window."""
+    pairing = model.Pairing(case.lags_h)
+    for clip in case.clips[first_clip:]:
+        pairing.clip([model.decode_rect(word)[0] for word in clip["words"]], clip["config"])
+    for clip in case.clips[first_window:]:
+        pairing.window(clip["image"])
+    return pairing.results()
+
+
+def case_reset_ahead(lags_h):
+    rng = Random(1111)
+    case = Case("reset_ahead", lags_h)
+    restart = 1
+    for index in range(restart + 4):
+        if index == restart:
+            case.start_segment()
+        rects, image = realistic_clip(rng, lags_h, interior_lag(rng, lags_h))
+        case.clip(rects, image)
+    # Reset while clip 1 is correlated: clip 2 waits in a template buffer, clip 3 in a coverage buffer, and
+    # the rectangle sender is halfway through clip 4 while the image sender waits at beat 0 of window 3.
+    case.hold_clip = restart + 3
+    case.hold_rects = len(case.clips[case.hold_clip]["words"]) // 2
+    case.reset_window = restart + 2
+    case.reset_beat = 0
+    expected = case.evaluate()[restart:]
+    for first_clip, first_window in ((restart, restart + 1), (restart + 1, restart)):
+        skewed = skewed_results(case, first_clip, first_window)
+        if any(word == good for word, good in zip(skewed, expected)):
+            raise RuntimeError(f"reset ahead: clips from {first_clip} with windows from {first_window} "
+                               "give an expected result")
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_idle, case_partial_load, case_core_reset, case_ring_reset,
                  case_backpressure, case_config_change, case_raster, case_realign, case_kernel,
-                 case_peaks]
+                 case_peaks, case_reset_ahead]
 
 
 def main():

@@ -15,6 +15,7 @@ module aln_tb;
   localparam int PLAN_WORDS = 80;
   localparam int PLAN_CLIP_START = 16;
   localparam int PLAN_ACTION = 48;
+  localparam int PLAN_BACK_TO_BACK = 14;
 
   // ACTIONS BEFORE A CLIP
   localparam int LOAD = 1;
@@ -32,6 +33,7 @@ module aln_tb;
   localparam int SETTLE_RING_CYCLES = 5;
   localparam int RESET_RING_CYCLES = 3;
   localparam int RESET_CORE_CYCLES = 12;
+  localparam int BLOCKED_CYCLES = 16;
 
   // DUT PORTS
   logic         core_clk = 1'b0;
@@ -151,6 +153,7 @@ module aln_tb;
   int  image_stop = 0;
   int  image_restart = -1;
   bit  image_offer = 1'b0;
+  int  image_blocked = 0;              // cycles the current beat has been offered and refused
 
   int  result_next = 0;                // next expected result
   int  result_limit = 0;               // results beyond this are extra
@@ -167,6 +170,26 @@ module aln_tb;
 
   function automatic int clip_action(int clip);
     return int'(plan[PLAN_ACTION + clip]);
+  endfunction
+
+  // Tiles that a clip enables, from the last action at or before it: a load, or a ring reset to the defaults.
+  function automatic int clip_tiles(int clip);
+    int kind;
+    ring_cfg_t word;
+    for (int index = clip; index >= 0; index--) begin
+      kind = clip_action(index) >> 8;
+      word = config_words[clip_action(index) % 256];
+      if (kind == LOAD || kind == RING_RESET_SHIFT)
+        return $countones(word.tile_enable);
+      if (kind != 0)
+        return $countones(RING_DEFAULT.tile_enable);
+    end
+    return $countones(RING_DEFAULT.tile_enable);
+  endfunction
+
+  function automatic string stream_state();
+    return $sformatf("%0d results taken, rectangle %0d (clip %0d), image beat %0d (window %0d beat %0d)",
+                     result_next, rect_next, clip_next, image_next, image_next / BEATS, image_next % BEATS);
   endfunction
 
   // PORT CHECKS
@@ -218,6 +241,7 @@ module aln_tb;
       image_next++;
       image_offer = 1'b0;
     end
+    image_blocked = (image_offer && img_ready !== 1'b1) ? image_blocked + 1 : 0;
 
     if (image_restart >= 0) begin
       image_next = image_restart * BEATS;
@@ -438,6 +462,35 @@ module aln_tb;
     wait_results();
   endtask
 
+  // The rectangle sender stops in mid-clip, clips ahead of the image sender, which waits on img_ready at the
+  // start of a window. After the reset both restart with the oldest clip that has no result.
+  task automatic run_reset_ahead();
+    int reset_beat;
+    rect_stop = clip_start(int'(plan[9])) + int'(plan[10]);
+    image_stop = windows * BEATS;
+    reset_beat = int'(plan[7]) * BEATS + int'(plan[8]);
+    while (result_next != int'(plan[6]) || rect_next != rect_stop || image_next != reset_beat
+           || image_blocked < BLOCKED_CYCLES)
+      @(posedge core_clk);
+    $display("core reset at cycle %0d after %s, refused for %0d cycles", cycle, stream_state(), image_blocked);
+    core_reset_pulse(int'(plan[5]), 1'b1);
+    wait_results();
+  endtask
+
+  // Clips that run back to back give results one feeding period apart, shifted by the difference in read-out
+  // time. A clip whose template or window came late leaves a gap of thousands of cycles.
+  task automatic check_spacing();
+    longint spacing;
+    longint limit;
+    for (int index = 1; index < results; index++) begin
+      spacing = result_cycle[index] - result_cycle[index - 1];
+      limit = longint'(CLIP_PERIOD) + 2 * LAGS_H * (clip_tiles(index) - clip_tiles(index - 1));
+      $display("result %0d: %0d cycles after result %0d, limit %0d", index, spacing, index - 1, limit);
+      if (spacing > limit)
+        fail($sformatf("result %0d came %0d cycles after the previous one, above %0d", index, spacing, limit));
+    end
+  endtask
+
   realtime idle_from = 0.0;
 
   task automatic run_idle();
@@ -451,7 +504,7 @@ module aln_tb;
 
   always @(posedge core_clk) begin
     if (cycle_limit > 0 && cycle > longint'(cycle_limit))
-      fail($sformatf("watchdog: %0d of %0d results", result_next, results));
+      fail($sformatf("watchdog: %0d of %0d results; %s", result_next, results, stream_state()));
   end
 
   // MAIN
@@ -511,6 +564,7 @@ module aln_tb;
       "backpressure":          run_backpressure();
       "core_reset":            run_core_reset();
       "realign":               run_realign();
+      "reset_ahead":           run_reset_ahead();
       "workload", "partial_load", "ring_reset", "config_change", "raster", "kernel", "peaks":
                                run_streams();
       default:                 fail("unknown test");
@@ -520,6 +574,8 @@ module aln_tb;
     if (result_next != results)
       fail($sformatf("%0d of %0d results", result_next, results));
     $display("%s: %0d results checked in %0d cycles", test, results, cycle);
+    if (plan[PLAN_BACK_TO_BACK] != 0)
+      check_spacing();
     // Steady-state windows for the power runs: first to last result, or the quiet span after the clear.
     if (test == "workload" || test == "partial_load") begin
       $display("FIGURE power_from_ns %0d", longint'(result_time[0]));
