@@ -9,6 +9,9 @@ and the budgets. They worked by reading and arithmetic, and every finding below
 came with a failing case. The plan carries every fix, and no requirement was
 eased.
 
+A second reading of the plan, after the RTL freeze, added R14 and R15. Both
+cases were then run on the design as it stood.
+
 Tests are the testbench runs, named as in ``+test=NAME``. Layout checks are the
 tile placement run and the top placement run, recorded in runs/, and the
 floorplan check.
@@ -140,6 +143,31 @@ floorplan check.
      - Template SRAMs moved beside the feeder at the crossing. Each arm is
        sized from its macros first.
      - floorplan check, macros legal with halos and pin channels kept
+   * - R14
+     - A tile disabled for the next clip could lose the previous one. Clip n
+       uses all eight tiles and clip n+1 only T0 to T3, with the feeder going
+       straight from one to the other. A whole-tile gate on the tile enable
+       would stop T4 to T7 while clip n's last products, its shadow capture and
+       its 256-cycle read-out were still due, and clip n's peak could then be
+       wrong with no flag.
+     - serious
+     - None needed in the design, which gates the whole tile on any slot,
+       product, add, capture or read-out in flight and lets each clip's enables
+       travel with its slots. The plan now states that rule.
+     - ``config_change``, each half of the tiles dropped directly after a clip
+       whose peak lies in it, with the clips back to back
+   * - R15
+     - Senders could restart at different clips after a core reset. The plan
+       asked only for a restart "at a clip boundary". With the rectangle
+       stream three clips ahead of the image stream, each sender takes its own
+       next boundary, and since nothing carries a clip number every later
+       template meets the wrong window with no flag.
+     - serious
+     - Both senders restart with the same clip, from its first rectangle and
+       beat 0 of its window. The block cannot check this, so it is a rule for
+       the senders in the interface specification and in the model.
+     - ``reset_ahead``, a core reset with the rectangle stream ahead and the
+       image sender held by ``img_ready``
 
 One observation came without a failing case. Had the product registers and the
 broadcast stages been gated by the tile enable alone, the idle ratio would sit
