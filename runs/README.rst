@@ -135,6 +135,15 @@ run reported them. Each run has a short record beside this file.
      - 0
      - 0 router violations
      - IR 1.46%
+   * - bench-02
+     - both
+     - RTL simulation, twelve runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - results 4,866 to 5,250 cycles apart
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
