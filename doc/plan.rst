@@ -881,11 +881,11 @@ table of runs is kept. Figures that rest on the SRAM views are estimates.
    * - registers behind a gate
      - at least 90%
      - 99.5% tile, 95.7% top, 98.8% in all
-     - checks-01
+     - release-01
    * - SLVT share
      - at most 28%
-     - 9.1% tile, 7.1% top, 8.7% in all
-     - checks-01
+     - 9.1% tile, 8.8% top, 9.1% in all
+     - release-01
    * - channels between tiles
      - at most 12 um
      - 10.8 um
@@ -893,15 +893,15 @@ table of runs is kept. Figures that rest on the SRAM views are estimates.
    * - setup and hold, tile
      - 943 ps at SS, 5% derates, 30 ps setup and 8 ps hold uncertainty
      - setup +43.0 ps at SS, hold +8.2 ps at FF, sign-off's extraction
-     - tile-04
+     - tile-04, release-01
    * - setup and hold, top
      - as the tile
-     - setup +31.4 ps at SS, hold +5.5 ps at FF, the flow's extraction
-     - top-03, top-04
+     - setup +45.0 ps at SS, hold +9.2 ps at FF, sign-off's extraction
+     - release-01
    * - flat timing across the levels
      - as the tile
-     - setup +27.1 ps at SS, hold +3.6 ps at FF
-     - checks-01
+     - setup +42.4 ps at SS, hold +8.2 ps at FF
+     - release-01
    * - IR drop, sign-off
      - 1.0% tile, 2.0% top
      - tile 0.38%; top 4.77% (VDD) on the first grid, 1.46% (VDD) and 1.29%
@@ -909,12 +909,12 @@ table of runs is kept. Figures that rest on the SRAM views are estimates.
      - tile-04, top-04, top-05
    * - idle power
      - at most 15% of full load
-     - 4.4% (3.07 of 69.58 mW at TT)
-     - checks-01
+     - 4.7% (3.27 of 69.87 mW at TT)
+     - release-01
    * - partial-load power
      - at most 65% of full load
-     - 54.1% (37.63 of 69.58 mW at TT)
-     - checks-01
+     - 54.2% (37.90 of 69.87 mW at TT)
+     - release-01
 
 
 Verification

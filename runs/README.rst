@@ -144,6 +144,15 @@ run reported them. Each run has a short record beside this file.
      - 
      - 
      - results 4,866 to 5,250 cycles apart
+   * - release-01
+     - both
+     - make signoff from a clean clone with the record; tile OPEN (mutants), top OPEN (levels)
+     - +43.0 / +45.0
+     - 0
+     - +8.2 / +9.2 (FF)
+     - 0
+     - 0
+     - flat +42.4 ps, IR 1.84% in all
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.

@@ -15,3 +15,21 @@ aln_tile,setup_slack_ns,0.042961
 aln_tile,synth_cells,15160
 aln_tile,timed_endpoints,16988
 aln_tile,wire_length_um,52730.4
+aln_top,bench_clip_cycles,5122
+aln_top,bench_lags_h,16
+aln_top,bench_power_from_ns,7831
+aln_top,bench_power_to_ns,22321
+aln_top,cell_area_um2,5043.4
+aln_top,clip_cycles_margin,38
+aln_top,core_area_um2,115910
+aln_top,die_area_um2,119141
+aln_top,excepted_endpoints,476
+aln_top,exceptions,11
+aln_top,hold_slack_ns,0.009247
+aln_top,max_delays_ns,0.943
+aln_top,period_ns,0.943
+aln_top,power_mw,107.759
+aln_top,setup_slack_ns,0.044995
+aln_top,synth_cells,19306
+aln_top,timed_endpoints,31102
+aln_top,wire_length_um,329910
