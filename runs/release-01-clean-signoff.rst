@@ -14,7 +14,12 @@ earlier with the eleven-run testbench, gave identical figures.
     SIGNOFF OPEN aln_top (not signed off): 27 passed; open: levels
 
 The tile is open on its control-logic mutants alone (11 of 20 caught, 70%
-needed), with the same nine survivors as in tile-04. The top is open only
+needed), with the same nine survivors as in tile-04. A separate run of the
+mutants check alone with ``patience = 5`` in a scratch copy of the tile's
+configuration changed nothing: every survivor's equivalence proof ends in
+well under a second with the networks different in the first frame. That is
+not a time-out, so more patience cannot replace them. The scratch
+configuration was not kept. The top is open only
 because the tile is. Its figures were written to ``runs/signoff.csv``, which
 had only the tile's rows before. In the run at ae3a0e1 the top's record item
 had failed on our own pending row for it, which was then removed.
