@@ -566,3 +566,20 @@ Read-out:
   capture on. The chain shifts at the end of cycles n + 1 to n + 2H.
 - ``sc_shift`` must be low on the pin in cycle f + 4 of a clip's last slot. A
   capture and a shift on one edge keep the capture.
+- The chain takes 0 at its tail on every shift, so once a clip's 2H scores
+  have been read out, ``sc_score`` is 0 until the next capture.
+
+Core reset:
+
+- In each cycle in which ``core_rst_n`` is low, the chain shifts at the end of
+  the cycle as with ``sc_shift``, and 0 enters at its tail. In the first reset
+  cycle a capture still pending from before the reset (cycle f + 5 of a last
+  slot) takes the accumulators instead.
+- After a reset of R cycles without such a capture, position k holds what
+  position k + R held before it, and 0 where k + R is 2H or more. A reset of
+  2H cycles or more leaves every position at 0. A reset in mid-read-out
+  therefore moves the remaining scores toward the head, and ``sc_score`` shows
+  them until the next capture or shift.
+- ``sc_shift`` is registered with a reset, so a shift on the pin in the last
+  reset cycle is lost. The control registers are 0 after the reset, and no
+  capture follows from a slot that began before it.

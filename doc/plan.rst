@@ -805,13 +805,69 @@ of the tile's registers behind a gate and 95.7% of the top's (5,291 of 5,531,
 behind 93 gates from the RTL and 60 that synthesis added), 98.8% over the whole
 design against the 90% target.
 
+The tile's gates open in these cycles, counted as in *Dresden-ALN interface*,
+section Tile ports, with a slot's controls on the pins in cycle f and
+``sc_shift`` high on the pin in cycle m. A gate that is open in a cycle passes
+the clock edge at its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - gate (in ``aln_tile``)
+     - open in cycle
+   * - ``u_tile_gate``
+     - f + 1 and f + 2 of every slot, f + 3 and f + 4 of a compute slot, f + 5
+       of the clip's last slot, m + 1
+   * - ``u_edge_pixel_gate``
+     - f + 1 of every slot
+   * - ``u_edge_operand_gate``
+     - f + 1 of a compute slot
+   * - ``g_row[r].u_shift_gate``
+     - f + 2 of every slot
+   * - ``u_lag.u_operand_gate``
+     - f + 2 of a compute slot
+   * - ``u_lag.u_product_gate``
+     - f + 3 of a compute slot
+   * - ``u_lag.u_accumulator_gate``
+     - f + 4 of a compute slot
+   * - ``u_lag.u_shadow_gate``
+     - f + 5 of the clip's last slot, m + 1
+
+Slots count only where ``bc_enable`` is high, so a gate of an idle or disabled
+tile stays closed and its clock stands still. Every lag of a tile opens its
+gates in the same cycles.
+
+Besides, every gate of a tile is open in each cycle in which ``core_rst_n`` is
+low at the tile, and while ``scan_en`` is high. The synchronous reset reaches
+the tile's control registers through the tile gate this way, and the control
+registers are reset to 0, so that no gate opens in the first cycle after the
+reset unless a new slot or ``sc_shift`` opens it. The registers without a
+reset load in every reset cycle as in a slot:
+
+- The edge registers take ``bc_pixel`` and ``bc_operand``, and both shift
+  registers shift in the edge pixels.
+- The operand registers take the edge operand and their shift register stage,
+  and the product registers take the product of the operands.
+- Each accumulator adds its product, or takes it where ``accumulate_first`` is
+  still set from before the reset.
+- The shadow chain shifts toward ``sc_score`` with 0 entering at its tail. In
+  the first reset cycle a capture still set from before the reset takes the
+  accumulators instead.
+
+The values that these registers hold after a reset are therefore defined by
+the inputs during the reset, and only the shadow chain's reach the ports.
+
 Operand isolation
 -----------------
 
-The operand registers are the multiplier inputs, and they load only in compute
-cycles of an enabled tile. The multipliers therefore hold in each row's H fill
+The operand registers are the multiplier inputs. Outside reset and scan shift
+they load only at the end of cycle f + 2 of a compute slot of an enabled tile,
+as the table above gives. The multipliers therefore hold in each row's H fill
 cycles (1,024 of 5,160 cycles, 20%) and in disabled tiles, where the shift
-registers, products and accumulators hold as well.
+registers, products and accumulators hold as well. In a core reset they load
+in every cycle, like the tile's other registers, and the first compute slot
+after the reset overwrites them.
 
 Power targets
 -------------
