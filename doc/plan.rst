@@ -25,6 +25,12 @@ because the lags need no more than the structure below, and we add nothing to
 reach a size. Figures below are given at H = 16 wherever H does not appear in
 them.
 
+The tile's estimate is therefore corrected to about 15,200 cells at H = 16,
+from that synthesis. Sign-off's cell count is a ceiling at twice each level's
+estimate, because synthesis settings alone move a count by half: 30,400 for
+the tile and 34,000 for the top (twice 17,000). It is not a size that the
+design should reach.
+
 What is seen at the ports and in the configuration registers is specified in
 *Dresden-ALN interface*. This plan covers what lies behind the ports.
 
@@ -275,7 +281,7 @@ Top level ``aln_top``, about 17,000 cells of its own:
    * - wrappers
      - SRAM, clock gate, synchronizer and reset synchronizer wrappers
 
-Tile ``aln_tile``, about 26,000 cells at H = 16:
+Tile ``aln_tile``, about 15,200 cells at H = 16:
 
 - Two lag rows (dy = 2t and 2t + 1 in tile t) by H lags (dx = 0..H-1).
 - Every broadcast input is registered at the tile's edge. The controls (slot
@@ -923,7 +929,7 @@ table of runs is kept. Figures that rest on the SRAM views are estimates.
      - 16
      - tile-01
    * - tile size
-     - about 26,000 cells (estimate)
+     - about 15,200 cells (estimate corrected from 26,000)
      - 15,160 cells
      - tile-01
    * - top size

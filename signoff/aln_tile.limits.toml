@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 30400  # ceiling: twice the corrected estimate of 15,200 cells at H = 16
 
 [limits]
 ir_drop_pct = 1.0
@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 93.528 x 47.520 um
+[[goal]]
+figure = "die_area_um2"
+min = 4444
+max = 4445

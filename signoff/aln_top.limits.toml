@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 34000  # ceiling: twice the estimate of 17,000 cells of the top's own logic
 
 [limits]
 ir_drop_pct = 2.0
@@ -79,3 +79,9 @@ max = 16
 figure = "clip_cycles_margin"
 value = "64 * (64 + bench_lags_h) + 40 - bench_clip_cycles"
 min = 0
+
+# Outline fixed at RTL freeze: 525.312 x 226.8 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+min = 119140
+max = 119142
