@@ -643,7 +643,12 @@ from that commit, as derived above:
   y = 118.8 um to the corner. The hub row is 127.44 um tall and the hub
   column 125.28 um wide.
 
-A rebuild from a clean checkout gives the same outline.
+The floorplans take these figures as fixed settings and no longer size the
+die from the netlist. Each prints the utilization that the outline gives and
+stops if the netlist needs more of the core than the placement density (68%
+in the tile, 60% at the top), since the placer cannot spread the cells below
+their own density. The floorplan checks hold the die and the notch to the
+figures above.
 
 Broadcast
 ---------

@@ -153,6 +153,15 @@ run reported them. Each run has a short record beside this file.
      - 0
      - 0
      - flat +42.4 ps, IR 1.84% in all
+   * - outline-01
+     - both
+     - floorplan to final (tile), placement (top), fixed outline
+     - +36.1 (tile, flow)
+     - 0
+     - +8.8 (FF, flow)
+     - 0
+     - 0 router violations
+     - dies unchanged, 93.528 x 47.520 and 525.312 x 226.8 um
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.

@@ -20,6 +20,17 @@ if {[catch {
   set die [$block getDieArea]
   set core [$block getCoreArea]
 
+  # OUTLINE
+  # The die frozen with the RTL, whatever the flow's settings say.
+  set die_size [list [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+  puts [format "check: die %.3f x %.3f um" {*}$die_size]
+  foreach value $die_size frozen {93.528 47.520} {
+    if {abs($value - $frozen) > 0.001} {
+      finding [format "the die is %.3f x %.3f um, not the frozen 93.528 x 47.520 um" {*}$die_size]
+      break
+    }
+  }
+
   # UTILIZATION
   # The floorplan is sized for 58% entering placement; repair may add a few points.
   if {abs($utilization - 0.58) > 1e-6} {

@@ -8,7 +8,7 @@ link_design aln_tile
 read_sdc $sdc
 source flow/common/rc.tcl
 
-# CORE SIZE
+# UTILIZATION
 # Flops count at the size of their scan twins, which they become below. Taps are
 # estimated from the row count and the tap distance, and the utilization is
 # measured again once they are placed.
@@ -19,7 +19,6 @@ foreach lib [$db getLibs] {
   if {$site ne "NULL"} break
 }
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set site_width [ord::dbu_to_microns [$site getWidth]]
 set tap [$db findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * $row_height}]
 
@@ -33,21 +32,19 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-set core_area [expr {$cell_area / $utilization}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set height [expr {sqrt($core_area * $aspect)}]
-  set width [expr {$core_area / $height}]
-  set taps [expr {($height / $row_height) * (2 + $width / (2 * $tap_distance))}]
-  set core_area [expr {($cell_area + $taps * $tap_area) / $utilization}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set taps [expr {($core_height / $row_height) * (2 + $core_width / (2 * $tap_distance))}]
+set used [expr {($cell_area + $taps * $tap_area) / ($core_width * $core_height)}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %.1f um2 of cells, utilization %.1f%% (target %.0f%%)" \
+  $die_width $die_height $core_width $core_height $cell_area [expr {100 * $used}] [expr {100 * $utilization}]]
+
+# The placer cannot spread the cells below their own density, so a netlist that
+# needs more of the frozen core than the placement density stops here.
+if {$used > $place_density} {
+  error [format "floorplan: the netlist needs %.1f%% of the frozen core, above the placement density of %.0f%%; the outline no longer fits" \
+    [expr {100 * $used}] [expr {100 * $place_density}]]
 }
-set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: %.1f um2 of cells, core %.3f x %.3f um (%d rows of %d sites)" \
-  $cell_area $core_width $core_height $rows $sites]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -8,14 +8,15 @@ source flow/common/scan.tcl
 # Cells and taps over the core, on the netlist that enters placement.
 set utilization 0.58
 
-# The pins sit on the north edge. A core twice as wide as it is tall gives the
-# shortest route from the middle of that edge to the farthest corner (W/2 + H for
-# a given area), which is the route of the template broadcast.
-set aspect 0.5
-
 # Two rows of margin keep cells and straps off the die edge, along which the top
 # runs its channel wiring.
 set core_margin 0.54
+
+# OUTLINE
+# Frozen with the RTL: a core of 172 rows of 1,712 sites, twice as wide as it is
+# tall, inside the margin.
+set die_width 93.528
+set die_height 47.520
 
 # Taps every 25 um keep every cell well inside the kit's 30 um along its wells,
 # also at the row ends.

@@ -94,6 +94,18 @@ set status [catch {
   }
   lassign $notch notch_x0 notch_y0
   puts [format "check: notch %.3f %.3f to %.3f %.3f um" {*}$notch]
+
+  # OUTLINE
+  # The bounding box of the L and the notch's corner frozen with the RTL,
+  # whatever the flow's settings say.
+  foreach {name value frozen} [list \
+    "die's west edge" $die_x0 0.0 "die's south edge" $die_y0 0.0 \
+    "die's east edge" $die_x1 525.312 "die's north edge" $die_y1 226.8 \
+    "notch's west edge" $notch_x0 325.296 "notch's south edge" $notch_y0 118.8] {
+    if {abs($value - $frozen) > 0.001} {
+      fail [format "the %s lies at %.3f um, not at the frozen %.3f um" $name $value $frozen]
+    }
+  }
   foreach level {1 2 3 4 5 6 7 8 9} {
     set covered 0
     foreach obstruction [$block getObstructions] {

@@ -62,69 +62,47 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# ARMS FROM THEIR MACROS
-# Hub row: an upright coverage or template SRAM with its halo, and a strip on
-# each side for the last broadcast stages of T0, T1 (south) and T4, T5 (north).
-set hub_row [expr {$ram_height + 2 * $halo + 2 * $strip}]
-
-# East of the hub column the rows are T2, T3, the east channel, T6, T7 and a
-# strip under the notch for the image pins. The north arm beside the notch holds
-# an upright image SRAM with its halo.
-set notch_bottom [expr {2 * $tile_height + $channel + $strip}]
-set arm_height [expr {$ram_height + 2 * $halo}]
-set hub_row [expr {max($hub_row, $notch_bottom + $arm_height - 2 * $tile_height)}]
-
-# Hub column: the north arm holds two facing pairs of image SRAMs, each pair
-# around its pin channel, and a strip for the image writer at the notch's edge.
-set pair_width [expr {2 * $ram_width + $pin_channel}]
-set hub_column [expr {2 * $pair_width + 4 * $halo + $strip}]
-
-# WIDENED FOR UTILIZATION
-# The hub row and column grow by the same amount d until the L reaches the
-# utilization. With a = width and b = height of the core at d = 0, n = the
-# notch's width (two tile pitches) and f = the notch's bottom, the L's area is
-# (a + d)(b + d) - n (b + d - f), a quadratic in d. Taps are estimated from the
-# rows and the tap distance and counted again once placed.
-set tap [$db findMaster TAPCELL_ASAP7_75t_L]
-set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * $row_height}]
-set notch_width [expr {2 * $tile_width + $channel}]
-set a [expr {4 * $tile_width + 2 * $channel + $hub_column}]
-set b [expr {2 * $tile_height + $hub_row}]
-set grow 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set width [expr {$a + $grow}]
-  set height [expr {$b + $grow}]
-  set taps [expr {($height / $row_height) * (2 + $width / $tap_distance)}]
-  set need [expr {($macro_area + $cell_area + $taps * $tap_area) / $utilization}]
-  set linear [expr {$a + $b - $notch_width}]
-  set constant [expr {$a * $b - $notch_width * ($b - $notch_bottom) - $need}]
-  set grow [expr {max(0.0, (-$linear + sqrt($linear * $linear - 4 * $constant)) / 2)}]
-}
-
-# Sizes snap up to 0.54 um, a whole number of sites and of rows.
-proc on_grid {value} {
-  return [expr {ceil($value / 0.54 - 1e-6) * 0.54}]
-}
-set hub_row [on_grid [expr {$hub_row + $grow}]]
-set hub_column [on_grid [expr {$hub_column + $grow}]]
-
 # OUTLINE
 # Core x from the west: T0, channel, T1, hub column, T2, channel, T3. Core y
 # from the south: T0 to T3, hub row, T4 and T5. The notch is the core's
 # north-east corner above notch_bottom and east of the hub column, taken to the
-# die's edges.
+# die's edges. The frozen figures must still hold the tiles as placed below.
 set hub_west [expr {2 * $tile_width + $channel}]
 set hub_east [expr {$hub_west + $hub_column}]
-set core_width [expr {$hub_east + 2 * $tile_width + $channel}]
-set core_height [expr {2 * $tile_height + $hub_row}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set notch_bottom [expr {$notch_y - $core_margin}]
+set notch_width [expr {$core_width - $hub_east}]
+set pair_width [expr {2 * $ram_width + $pin_channel}]
+foreach {name frozen built} [list \
+  "core width" $core_width [expr {$hub_east + 2 * $tile_width + $channel}] \
+  "core height" $core_height [expr {2 * $tile_height + $hub_row}] \
+  "notch's west edge" [expr {$notch_x - $core_margin}] $hub_east \
+  "notch's bottom" $notch_bottom [expr {2 * $tile_height + $channel + $strip}]] {
+  if {abs($frozen - $built) > 0.001} {
+    error [format "floorplan: the frozen %s of %.3f um does not match %.3f um from the tile's abstract" $name $frozen $built]
+  }
+}
+
+# Taps are estimated from the rows and the tap distance and counted again once
+# placed.
+set tap [$db findMaster TAPCELL_ASAP7_75t_L]
+set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * $row_height}]
+set taps [expr {($core_height / $row_height) * (2 + $core_width / $tap_distance)}]
 set l_area [expr {$core_width * $core_height - $notch_width * ($core_height - $notch_bottom)}]
-puts [format "floorplan: tile %.3f x %.3f um, hub row %.2f um, hub column %.2f um, grown by %.2f um" \
-  $tile_width $tile_height $hub_row $hub_column $grow]
-puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, L %.0f um2, cells %.0f um2, taps about %.0f um2, macros %.0f um2, utilization %.1f%%" \
+set used [expr {($cell_area + $taps * $tap_area + $macro_area) / $l_area}]
+puts [format "floorplan: tile %.3f x %.3f um, hub row %.2f um, hub column %.2f um" \
+  $tile_width $tile_height $hub_row $hub_column]
+puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, L %.0f um2, cells %.0f um2, taps about %.0f um2, macros %.0f um2, utilization %.1f%% (target %.0f%%)" \
   $die_width $die_height $notch_width [expr {$core_height - $notch_bottom}] $l_area $cell_area [expr {$taps * $tap_area}] \
-  $macro_area [expr {100.0 * ($cell_area + $taps * $tap_area + $macro_area) / $l_area}]]
+  $macro_area [expr {100.0 * $used}] [expr {100.0 * $utilization}]]
+
+# The placer cannot spread the cells below their own density, so a netlist that
+# needs more of the frozen L than the placement density stops here.
+if {$used > $place_density} {
+  error [format "floorplan: the netlist needs %.1f%% of the frozen L, above the placement density of %.0f%%; the outline no longer fits" \
+    [expr {100 * $used}] [expr {100 * $place_density}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

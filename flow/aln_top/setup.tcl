@@ -12,6 +12,17 @@ set utilization 0.54
 # and M5 tracks at once.
 set core_margin 2.16
 
+# OUTLINE
+# Frozen with the RTL: the bounding box of the L, the hub row and column, and the
+# notch's south-west corner in die coordinates. The notch runs to the die's
+# north-east corner.
+set die_width 525.312
+set die_height 226.8
+set hub_row 127.44
+set hub_column 125.28
+set notch_x 325.296
+set notch_y 118.8
+
 # Plain channel between two tiles, under the specification's 12 um. The east
 # channel between T2, T3 and T6, T7 is as wide, and carries the last broadcast
 # stages of those four tiles.
