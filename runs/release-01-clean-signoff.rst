@@ -24,9 +24,21 @@ because the tile is. Its figures were written to ``runs/signoff.csv``, which
 had only the tile's rows before. In the run at ae3a0e1 the top's record item
 had failed on our own pending row for it, which was then removed.
 
-The clone lay outside the project's usual folder, so sign-off found no
-locked limits to compare and reported lock as not applicable. The lock check
-passes in CI.
+The clone lay outside the project's usual folder, so it had no locked limits
+to compare, and sign-off reported lock as not applicable. Those lines are cut
+from the excerpt. The lock check passes in CI.
+
+The two port-register skews measure different sets. Sign-off's figure
+(29.4 ps at SS) counts every register on a path to a port or to a pin of a
+tile or an SRAM, 5,411 of the top's 5,548 clock pins, against the mean over
+all clock pins (476.6 ps at SS). Its worst register is
+``g_lane[6].u_bc1.pixel_out[15]``, in the last broadcast stage that drives
+tile 6. The clock report measures the plan's rule, *Dresden-ALN plan*,
+section Clock tree and port budgets: the 326 registers on paths to the top's
+own ports, against the mean of the 5,415 registers without the clock gates
+and macros (474.7 ps at SS). Its worst is ``u_rasterizer.start`` at +9.3 ps.
+Both are within 30 ps, and sign-off's own limit is 47.2 ps (5% of the
+period).
 
 .. list-table::
    :header-rows: 1
