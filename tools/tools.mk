@@ -90,5 +90,9 @@ export CHECK_SIM = $(SIM) sim --threads $(CHECK_THREADS) --seed 1
 export CHECK_SIM_NETLIST = $(CHECK_SIM) -nospecify
 export CHECK_SIM_ACTIVITY = $(CHECK_SIM_NETLIST) --activity "$$activity_file" --activity-scope aln_tb.dut \
 	--activity-from "$$from_ps" -timeout "$$to_ps"
+# The same runs with the design's state drawn at random in two states, so that
+# nets which four states leave unknown take values.
+export CHECK_SIM_NETLIST_RANDOM = $(CHECK_SIM_NETLIST) --two-state=random:1 --two-state-scope aln_tb.dut
+export CHECK_SIM_ACTIVITY_RANDOM = $(CHECK_SIM_ACTIVITY) --two-state=random:1 --two-state-scope aln_tb.dut
 export CHECK_CELL_MODELS = TMPDIR=/tmp $(SYNTH) models $(foreach lib,$(LIB_FILES_SLOW),--lib $(lib)) -o "$$models_file"
 export CHECK_LAYOUT = $(PNR) -threads $(CHECK_THREADS) -no_init -no_splash -exit
