@@ -89,17 +89,54 @@ def read_activity(path, window_ps):
     return nets, unknown
 
 
+# BOUND FOR THE UNKNOWN NETS
+# A copy of the activity in which a net's unknown time toggles once a core
+# cycle, the most that a register-driven net can, split evenly between 0 and 1.
+def write_bound(path, out, period_ps):
+    net = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)(.*)$")
+    changed = 0
+    try:
+        with open(path) as activity, open(out, "w") as bound:
+            for line in activity:
+                match = net.match(line)
+                if match and int(match.group(4)) > 0:
+                    name, low, high, unknown, toggles, rest = match.groups()
+                    unknown = int(unknown)
+                    low = int(low) + unknown // 2
+                    high = int(high) + unknown - unknown // 2
+                    toggles = int(toggles) + round(unknown / period_ps)
+                    line = f"({name} (T0 {low}) (T1 {high}) (TX 0) (TC {toggles}){rest}\n"
+                    changed += 1
+                bound.write(line)
+    except OSError as error:
+        cannot_run(f"cannot write {out} from {path}: {error}")
+    if changed == 0 and "(TX " not in open(path).read(4096):
+        cannot_run(f"{path} has no net lines with T0, T1, TX and TC")
+    print(f"power_ratio: {out}: {changed} nets unknown for part of the window now toggle once a cycle there")
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--bound":
+        write_bound(sys.argv[2], sys.argv[3], float(sys.argv[4]))
+        return
     parser = argparse.ArgumentParser()
-    parser.add_argument("--run", nargs=4, action="append", metavar=("NAME", "WINDOW_PS", "ACTIVITY", "REPORT"),
-                        required=True)
+    parser.add_argument("--run", nargs=7, action="append", required=True,
+                        metavar=("NAME", "WINDOW_PS", "ACTIVITY", "REPORT", "BOUND_REPORT", "RANDOM_ACTIVITY",
+                                 "RANDOM_REPORT"))
     parser.add_argument("--tile", metavar="REPORT", required=True)
     args = parser.parse_args()
 
     cells = {}
-    for name, window, activity, report in args.run:
+    bounds = {}
+    randoms = {}
+    for name, window, activity, report, bound_report, random_activity, random_report in args.run:
         nets, unknown = read_activity(activity, int(window))
         cells[name], groups, annotated, unannotated = read_power(report)
+        bounds[name], _, _, _ = read_power(bound_report)
+        random_nets, random_unknown = read_activity(random_activity, int(window))
+        randoms[name], _, _, _ = read_power(random_report)
+        print(f"power_ratio: {name} from a random two-state start: standard cells {1e3 * randoms[name]:.3f} mW, "
+              f"{100 * random_unknown / random_nets:.1f}% of the nets unknown for part of the window")
         print(f"power_ratio: {name}: standard cells {1e3 * cells[name]:.3f} mW "
               f"(sequential {1e3 * groups['Sequential']:.3f}, combinational {1e3 * groups['Combinational']:.3f}, "
               f"clock {1e3 * groups['Clock']:.3f}), macros {1e3 * groups['Macro']:.3f} mW, "
@@ -113,8 +150,11 @@ def main():
     print(f"power_ratio: aln_tile u_tile0 at full load: standard cells {1e3 * tile:.3f} mW")
 
     # RATIOS
+    # Both starts are judged. The bound is printed for the margin only, since a
+    # net behind a stopped clock cannot toggle at all.
     full = cells["workload"]
-    if full <= 0:
+    random_full = randoms["workload"]
+    if full <= 0 or random_full <= 0:
         cannot_run("no power at full load")
     failed = 0
     for name, key, limit in (("idle", "idle_power_pct", IDLE_MAX_PCT),
@@ -123,6 +163,12 @@ def main():
         verdict = "PASS" if percent <= limit else "FAIL"
         failed += verdict == "FAIL"
         print(f"{key} {percent:.1f} (at most {limit:.0f}) {verdict}")
+        percent = 100 * randoms[name] / random_full
+        verdict = "PASS" if percent <= limit else "FAIL"
+        failed += verdict == "FAIL"
+        print(f"{key}_random {percent:.1f} (at most {limit:.0f}) {verdict}, from a random two-state start")
+        print(f"{key}_bound {100 * bounds[name] / full:.1f}: {1e3 * bounds[name]:.3f} mW with the unknown nets "
+              f"toggling once a core cycle, against full load as measured; not judged")
     print("POWER_RATIO PASS" if failed == 0 else "POWER_RATIO FAIL")
     sys.exit(1 if failed else 0)
 

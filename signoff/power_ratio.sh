@@ -5,8 +5,8 @@ source signoff/gate_level.sh
 
 work=${1:?usage: signoff/power_ratio.sh WORK_FOLDER}
 mkdir -p "$work" || cannot_run "cannot make $work"
-need_variable CHECK_SIM_NETLIST CHECK_SIM_ACTIVITY CHECK_LAYOUT TILE_BUILD TOP_BUILD LIB_FILES_TYPICAL \
-  MACRO_LIB_FILES_ALL
+need_variable CHECK_SIM_NETLIST CHECK_SIM_ACTIVITY CHECK_SIM_NETLIST_RANDOM CHECK_SIM_ACTIVITY_RANDOM CHECK_LAYOUT \
+  TILE_BUILD TOP_BUILD LIB_FILES_TYPICAL MACRO_LIB_FILES_ALL
 
 # NETLISTS
 cell_models "$work/cells.v"
@@ -69,7 +69,36 @@ for test in workload idle partial_load; do
 
   power "$work/$test.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top.func.sdc "$top_pairs" \
     aln_tb/dut "$activity_file"
-  run_arguments+=(--run "$test" $((to_ps - from_ps)) "$activity_file" "$work/$test.power.log")
+
+  # The same window with every unknown net toggling once a core cycle, as a
+  # bound on what four-state activity leaves out.
+  python3 signoff/power_ratio.py --bound "$activity_file" "$work/$test.bound.saif" 943 \
+    || cannot_run "no bound activity for $test"
+  power "$work/$test.bound.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top.func.sdc "$top_pairs" \
+    aln_tb/dut "$work/$test.bound.saif"
+
+  # The same test from a random two-state start, in which the nets that four
+  # states leave unknown take values. It must pass and give the same window.
+  log=$work/$test.random.log
+  timeout 3600 bash -c "$CHECK_SIM_NETLIST_RANDOM -f $work/files.f --top aln_tb +test=$test" > "$log" 2>&1
+  status=$?
+  [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log" \
+    || cannot_run "$test does not pass on the netlists from a random start (status $status), see $log"
+  grep -q "^FIGURE power_from_ns $from_ns$" "$log" && grep -q "^FIGURE power_to_ns $to_ns$" "$log" \
+    || cannot_run "$test gives another power window from a random start, see $log"
+  export activity_file=$work/$test.random.saif
+  rm -f "$activity_file"
+  timeout 3600 bash -c "$CHECK_SIM_ACTIVITY_RANDOM -f $work/files.f --top aln_tb +test=$test" \
+    > "$work/$test.random.activity.log" 2>&1
+  [ $? -eq 124 ] && cannot_run "the random-start activity run of $test timed out"
+  grep -qiE 'error|fatal|BENCH FAIL' "$work/$test.random.activity.log" \
+    && cannot_run "the random-start activity run of $test failed, see $work/$test.random.activity.log"
+  need_file "$activity_file"
+  power "$work/$test.random.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top.func.sdc "$top_pairs" \
+    aln_tb/dut "$activity_file"
+
+  run_arguments+=(--run "$test" $((to_ps - from_ps)) "$work/$test.saif" "$work/$test.power.log" \
+    "$work/$test.bound.power.log" "$activity_file" "$work/$test.random.power.log")
   echo "power_ratio: $test window $from_ns to $to_ns ns, $((SECONDS - start)) s"
 done
 
