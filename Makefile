@@ -143,9 +143,10 @@ runs/aln_tile_placed.png: $(TILE)/3_place.def flow/common/picture.tcl
 
 # TILE CLOCK TREE AND ROUTING
 # Timing is repaired at the slow and the fast corner together from the tree on.
-.PHONY: aln_tile-cts aln_tile-route aln_tile-final aln_tile-routed-picture
+.PHONY: aln_tile-cts aln_tile-route aln_tile-eco aln_tile-final aln_tile-routed-picture
 aln_tile-cts: $(TILE)/4_cts.odb
 aln_tile-route: $(TILE)/5_route.odb
+aln_tile-eco: $(TILE)/5_eco.odb
 aln_tile-final: $(TILE)/aln_tile.gds runs/aln_tile_routed.png
 aln_tile-routed-picture: runs/aln_tile_routed.png
 
@@ -165,13 +166,26 @@ $(TILE)/5_route.odb: $(TILE)/5_route.stamp
 	$(call run_pnr,flow/aln_tile/route.tcl,$(TILE)/5_route.log)
 	@grep -h "^5_[0-9a-z_]*:" $(TILE)/5_route.log
 
-$(TILE)/5_route.def: $(TILE)/5_route.odb
+$(TILE)/5_route.def $(TILE)/5_route.spef: $(TILE)/5_route.odb
+
+# The ECO stage repairs what the routed tile misses at the slow and the fast
+# corner on its extracted parasitics, and writes the routed database again
+# where nothing misses. A trial may raise its hold target with ECO_HOLD_MARGIN
+# (ps), which the stamp holds.
+$(TILE)/5_eco.stamp: $(TILE)/5_route.odb FORCE
+	$(call write_stamp,$(TILE)/5_route.odb $(TILE)/5_route.spef $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/eco.tcl,$(ECO_HOLD_MARGIN))
+$(TILE)/5_eco.odb: export CORNERS := slow fast
+$(TILE)/5_eco.odb: $(TILE)/5_eco.stamp
+	$(call run_pnr,flow/aln_tile/eco.tcl,$(TILE)/5_eco.log)
+	@grep -h "^5_eco:" $(TILE)/5_eco.log
+
+$(TILE)/5_eco.def: $(TILE)/5_eco.odb
 
 # The final stage writes the database, DEF, netlist and extracted parasitics of
 # the routed tile. The GDS merges the cells' layouts into its DEF and carries the
 # tile's name, as its abstract and timing views do.
-$(TILE)/6_final.stamp: $(TILE)/5_route.odb FORCE
-	$(call write_stamp,$(TILE)/5_route.odb $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/final.tcl)
+$(TILE)/6_final.stamp: $(TILE)/5_eco.odb FORCE
+	$(call write_stamp,$(TILE)/5_eco.odb $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/final.tcl)
 $(TILE)/6_final.odb: export CORNERS := slow fast
 $(TILE)/6_final.odb: $(TILE)/6_final.stamp
 	$(call run_pnr,flow/aln_tile/final.tcl,$(TILE)/6_final.log)

@@ -1,6 +1,6 @@
 source flow/aln_tile/setup.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 source flow/common/corners.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
