@@ -323,7 +323,7 @@ check-floorplan: aln_tile-check aln_top-check
 # each with the routed tile's own view of that corner.
 TOP_ROUTED_SETUP := $(TOP_SETUP) flow/aln_top/corners.tcl
 TILE_VIEWS := $(foreach corner,slow fast typical,$(TILE)/aln_tile_$(corner).lib)
-TOP_ROUTED_STAGES := $(TOP)/4_cts.odb $(TOP)/5_route.odb $(TOP)/6_final.odb
+TOP_ROUTED_STAGES := $(TOP)/4_cts.odb $(TOP)/5_route.odb $(TOP)/5_eco.odb $(TOP)/6_final.odb
 $(TOP_ROUTED_STAGES): export CORNERS := slow fast
 $(TOP_ROUTED_STAGES): export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(TILE)/aln_tile.lef
 $(TOP_ROUTED_STAGES): export MACRO_LIB_FILES := $(MACRO_LIB_FILES_ALL)
@@ -331,9 +331,10 @@ $(TOP_ROUTED_STAGES): export TILE_LIB_SLOW := $(TILE)/aln_tile_slow.lib
 $(TOP_ROUTED_STAGES): export TILE_LIB_FAST := $(TILE)/aln_tile_fast.lib
 $(TOP_ROUTED_STAGES): export TILE_LIB_TYPICAL := $(TILE)/aln_tile_typical.lib
 
-.PHONY: aln_top-cts aln_top-route aln_top-final aln_top-routed-picture
+.PHONY: aln_top-cts aln_top-route aln_top-eco aln_top-final aln_top-routed-picture
 aln_top-cts: $(TOP)/4_cts.odb
 aln_top-route: $(TOP)/5_route.odb
+aln_top-eco: $(TOP)/5_eco.odb
 aln_top-final: $(TOP)/aln_top.gds runs/aln_top_routed.png
 aln_top-routed-picture: runs/aln_top_routed.png
 
@@ -351,12 +352,20 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 	$(call run_pnr,flow/aln_top/route.tcl,$(TOP)/5_route.log)
 	@grep -h "^5_[0-9a-z_]*:" $(TOP)/5_route.log
 
-$(TOP)/5_route.def: $(TOP)/5_route.odb
+$(TOP)/5_route.def $(TOP)/5_route.spef: $(TOP)/5_route.odb
+
+$(TOP)/5_eco.stamp: $(TOP)/5_route.odb FORCE
+	$(call write_stamp,$(TOP)/5_route.odb $(TOP)/5_route.spef $(TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/eco.tcl,$(ECO_HOLD_MARGIN))
+$(TOP)/5_eco.odb: $(TOP)/5_eco.stamp
+	$(call run_pnr,flow/aln_top/eco.tcl,$(TOP)/5_eco.log)
+	@grep -h "^5_eco:" $(TOP)/5_eco.log
+
+$(TOP)/5_eco.def: $(TOP)/5_eco.odb
 
 # The final stage also reports, at the typical corner too, the clock arrivals
 # and the clock slew at the registers.
-$(TOP)/6_final.stamp: $(TOP)/5_route.odb FORCE
-	$(call write_stamp,$(TOP)/5_route.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/final.tcl)
+$(TOP)/6_final.stamp: $(TOP)/5_eco.odb FORCE
+	$(call write_stamp,$(TOP)/5_eco.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/final.tcl)
 $(TOP)/6_final.odb: export CORNERS := slow typical fast
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
 	$(call run_pnr,flow/aln_top/final.tcl,$(TOP)/6_final.log)

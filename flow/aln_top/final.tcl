@@ -1,6 +1,6 @@
 source flow/aln_top/setup.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 source flow/aln_top/corners.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
