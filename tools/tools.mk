@@ -14,6 +14,12 @@ run_synth = TMPDIR=/tmp $(SYNTH) tools/synth.tcl > $(1) 2>&1 && grep -h "FLOW-04
 # $(1): stage script, $(2): log
 run_pnr = $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
+# ECO
+# laypnr's hold repair also pads ends that meet the hold target narrowly
+# (hundreds of buffers at the top for five ends short). The ECO stage mends
+# only the ends that miss.
+export ECO_HOLD_OPTIONS := -hold_missed_only
+
 # PICTURES
 run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
