@@ -68,25 +68,23 @@ foreach corner $::env(CORNERS) {
 }
 puts "eco: [dict get $before slew] slew, [dict get $before capacitance] capacitance and [dict get $before fanout] fanout violations"
 
-set misses 0
+set setup_short 0
+set hold_short 0
 foreach corner $::env(CORNERS) {
-  incr misses [dict get $before $corner setup_short]
-  incr misses [dict get $before $corner hold_short]
+  incr setup_short [dict get $before $corner setup_short]
+  incr hold_short [dict get $before $corner hold_short]
 }
-foreach limit {slew capacitance fanout} {
-  incr misses [dict get $before $limit]
-}
+set limits [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
 
 # NOTHING TO FIX
 # The routed database is written again as it was read, without a new route.
-if {$misses == 0} {
+if {$setup_short + $hold_short + $limits == 0} {
   save_stage 5_eco
   puts "5_eco: nothing to fix, [slack_text $before {}], no slew, capacitance or fanout violation; no cell changed, no net rerouted"
   exit
 }
 
 # LAYOUT BEFORE THE REPAIR
-set block [ord::get_db_block]
 proc cell_places {block} {
   set places {}
   foreach inst [$block getInsts] {
@@ -126,16 +124,31 @@ proc net_wires {block} {
   return $wires
 }
 
+set block [ord::get_db_block]
 set places_before [cell_places $block]
 set pins_before [net_pins $block]
 set wires_before [net_wires $block]
 
 # REPAIR
+# Each repair runs only where its own check misses. The router's repairs
+# otherwise rebuffer long nets and nets into blocks that break no limit, and
+# move the buffers that they keep. Hold repair takes the router's own options
+# from ECO_HOLD_OPTIONS.
+set hold_options {}
+if {[info exists ::env(ECO_HOLD_OPTIONS)]} {
+  set hold_options $::env(ECO_HOLD_OPTIONS)
+}
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+if {$limits > 0} {
+  repair_design
+}
+if {$setup_short > 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+}
+if {$hold_short > 0} {
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_options
+}
 
 # Cells that kept their size and place are locked, so that legalization moves
 # only new and resized cells.
