@@ -153,6 +153,33 @@ run reported them. Each run has a short record beside this file.
      - 0
      - 0
      - flat +42.4 ps, IR 1.84% in all
+   * - eco-01
+     - both
+     - ECO stage in the default build, nothing to fix
+     - +36.1 / +37.5
+     - 0
+     - +8.8 / +8.8 (FF)
+     - 
+     - no reroute
+     - final layouts unchanged
+   * - eco-01 trial
+     - aln_tile
+     - ECO stage at a 12 ps hold target, scratch folder
+     - +36.0
+     - 0
+     - +12.0 (FF)
+     - 
+     - 0 router violations
+     - 106 hold buffers, 2,637 um2 of cells
+   * - eco-01 top trial
+     - aln_top
+     - ECO stage at a 10 ps hold target, scratch folder
+     - +37.5
+     - 0
+     - +10.1 (FF)
+     - 
+     - 0 router violations
+     - 7 hold buffers
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
