@@ -143,9 +143,10 @@ runs/aln_tile_placed.png: $(TILE)/3_place.def flow/common/picture.tcl
 
 # TILE CLOCK TREE AND ROUTING
 # Timing is repaired at the slow and the fast corner together from the tree on.
-.PHONY: aln_tile-cts aln_tile-route aln_tile-final aln_tile-routed-picture
+.PHONY: aln_tile-cts aln_tile-route aln_tile-eco aln_tile-final aln_tile-routed-picture
 aln_tile-cts: $(TILE)/4_cts.odb
 aln_tile-route: $(TILE)/5_route.odb
+aln_tile-eco: $(TILE)/5_eco.odb
 aln_tile-final: $(TILE)/aln_tile.gds runs/aln_tile_routed.png
 aln_tile-routed-picture: runs/aln_tile_routed.png
 
@@ -165,13 +166,26 @@ $(TILE)/5_route.odb: $(TILE)/5_route.stamp
 	$(call run_pnr,flow/aln_tile/route.tcl,$(TILE)/5_route.log)
 	@grep -h "^5_[0-9a-z_]*:" $(TILE)/5_route.log
 
-$(TILE)/5_route.def: $(TILE)/5_route.odb
+$(TILE)/5_route.def $(TILE)/5_route.spef: $(TILE)/5_route.odb
+
+# The ECO stage repairs what the routed tile misses at the slow and the fast
+# corner on its extracted parasitics, and writes the routed database again
+# where nothing misses. A trial may raise its hold target with ECO_HOLD_MARGIN
+# (ps), which the stamp holds with the router's options of hold repair.
+$(TILE)/5_eco.stamp: $(TILE)/5_route.odb FORCE
+	$(call write_stamp,$(TILE)/5_route.odb $(TILE)/5_route.spef $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/eco.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS))
+$(TILE)/5_eco.odb: export CORNERS := slow fast
+$(TILE)/5_eco.odb: $(TILE)/5_eco.stamp
+	$(call run_pnr,flow/aln_tile/eco.tcl,$(TILE)/5_eco.log)
+	@grep -h "^5_eco:" $(TILE)/5_eco.log
+
+$(TILE)/5_eco.def: $(TILE)/5_eco.odb
 
 # The final stage writes the database, DEF, netlist and extracted parasitics of
 # the routed tile. The GDS merges the cells' layouts into its DEF and carries the
 # tile's name, as its abstract and timing views do.
-$(TILE)/6_final.stamp: $(TILE)/5_route.odb FORCE
-	$(call write_stamp,$(TILE)/5_route.odb $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/final.tcl)
+$(TILE)/6_final.stamp: $(TILE)/5_eco.odb FORCE
+	$(call write_stamp,$(TILE)/5_eco.odb $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/final.tcl)
 $(TILE)/6_final.odb: export CORNERS := slow fast
 $(TILE)/6_final.odb: $(TILE)/6_final.stamp
 	$(call run_pnr,flow/aln_tile/final.tcl,$(TILE)/6_final.log)
@@ -309,7 +323,7 @@ check-floorplan: aln_tile-check aln_top-check
 # each with the routed tile's own view of that corner.
 TOP_ROUTED_SETUP := $(TOP_SETUP) flow/aln_top/corners.tcl
 TILE_VIEWS := $(foreach corner,slow fast typical,$(TILE)/aln_tile_$(corner).lib)
-TOP_ROUTED_STAGES := $(TOP)/4_cts.odb $(TOP)/5_route.odb $(TOP)/6_final.odb
+TOP_ROUTED_STAGES := $(TOP)/4_cts.odb $(TOP)/5_route.odb $(TOP)/5_eco.odb $(TOP)/6_final.odb
 $(TOP_ROUTED_STAGES): export CORNERS := slow fast
 $(TOP_ROUTED_STAGES): export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(TILE)/aln_tile.lef
 $(TOP_ROUTED_STAGES): export MACRO_LIB_FILES := $(MACRO_LIB_FILES_ALL)
@@ -317,9 +331,10 @@ $(TOP_ROUTED_STAGES): export TILE_LIB_SLOW := $(TILE)/aln_tile_slow.lib
 $(TOP_ROUTED_STAGES): export TILE_LIB_FAST := $(TILE)/aln_tile_fast.lib
 $(TOP_ROUTED_STAGES): export TILE_LIB_TYPICAL := $(TILE)/aln_tile_typical.lib
 
-.PHONY: aln_top-cts aln_top-route aln_top-final aln_top-routed-picture
+.PHONY: aln_top-cts aln_top-route aln_top-eco aln_top-final aln_top-routed-picture
 aln_top-cts: $(TOP)/4_cts.odb
 aln_top-route: $(TOP)/5_route.odb
+aln_top-eco: $(TOP)/5_eco.odb
 aln_top-final: $(TOP)/aln_top.gds runs/aln_top_routed.png
 aln_top-routed-picture: runs/aln_top_routed.png
 
@@ -337,12 +352,20 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 	$(call run_pnr,flow/aln_top/route.tcl,$(TOP)/5_route.log)
 	@grep -h "^5_[0-9a-z_]*:" $(TOP)/5_route.log
 
-$(TOP)/5_route.def: $(TOP)/5_route.odb
+$(TOP)/5_route.def $(TOP)/5_route.spef: $(TOP)/5_route.odb
+
+$(TOP)/5_eco.stamp: $(TOP)/5_route.odb FORCE
+	$(call write_stamp,$(TOP)/5_route.odb $(TOP)/5_route.spef $(TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/eco.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS))
+$(TOP)/5_eco.odb: $(TOP)/5_eco.stamp
+	$(call run_pnr,flow/aln_top/eco.tcl,$(TOP)/5_eco.log)
+	@grep -h "^5_eco:" $(TOP)/5_eco.log
+
+$(TOP)/5_eco.def: $(TOP)/5_eco.odb
 
 # The final stage also reports, at the typical corner too, the clock arrivals
 # and the clock slew at the registers.
-$(TOP)/6_final.stamp: $(TOP)/5_route.odb FORCE
-	$(call write_stamp,$(TOP)/5_route.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/final.tcl)
+$(TOP)/6_final.stamp: $(TOP)/5_eco.odb FORCE
+	$(call write_stamp,$(TOP)/5_eco.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/final.tcl)
 $(TOP)/6_final.odb: export CORNERS := slow typical fast
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
 	$(call run_pnr,flow/aln_top/final.tcl,$(TOP)/6_final.log)
