@@ -173,7 +173,7 @@ $(TILE)/5_route.def $(TILE)/5_route.spef: $(TILE)/5_route.odb
 # where nothing misses. A trial may raise its hold target with ECO_HOLD_MARGIN
 # (ps), which the stamp holds with the router's options of hold repair.
 $(TILE)/5_eco.stamp: $(TILE)/5_route.odb FORCE
-	$(call write_stamp,$(TILE)/5_route.odb $(TILE)/5_route.spef $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/eco.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS))
+	$(call write_stamp,$(TILE)/5_route.odb $(TILE)/5_route.spef $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/eco.tcl flow/common/eco/repair.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS))
 $(TILE)/5_eco.odb: export CORNERS := slow fast
 $(TILE)/5_eco.odb: $(TILE)/5_eco.stamp
 	$(call run_pnr,flow/aln_tile/eco.tcl,$(TILE)/5_eco.log)
@@ -355,7 +355,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 $(TOP)/5_route.def $(TOP)/5_route.spef: $(TOP)/5_route.odb
 
 $(TOP)/5_eco.stamp: $(TOP)/5_route.odb FORCE
-	$(call write_stamp,$(TOP)/5_route.odb $(TOP)/5_route.spef $(TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/eco.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS))
+	$(call write_stamp,$(TOP)/5_route.odb $(TOP)/5_route.spef $(TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/eco.tcl flow/common/eco/repair.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS))
 $(TOP)/5_eco.odb: $(TOP)/5_eco.stamp
 	$(call run_pnr,flow/aln_top/eco.tcl,$(TOP)/5_eco.log)
 	@grep -h "^5_eco:" $(TOP)/5_eco.log
