@@ -369,6 +369,135 @@ runs/aln_top_routed.png: $(TOP)/6_final.def $(TOP)/6_final.odb flow/aln_top/pict
 	@mkdir -p runs
 	$(call run_viewer,flow/aln_top/picture.tcl,$(TOP)/routed_picture.log)
 
+# HAND-OFF
+# What chip integration takes of each level: GDS, abstract, netlists with and
+# without supply pins, a timing view and parasitics per corner, constraints per
+# mode and a manifest. Everything comes from the final layout and the full
+# sign-off run of the level (make signoff), which this section never rebuilds: a
+# missing input fails it, and the manifest fails where the layout has changed
+# since its run.
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+SIGNOFF_RUNS := build/signoff
+HANDOFF_LEVELS := aln_tile aln_top
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+handoff_commit = $(shell git describe --always --dirty --abbrev=12) ($(shell git rev-parse HEAD))
+
+# The scripts of both levels lie in a folder of their own, because every layout
+# stage takes the scripts of flow/common into its stamp.
+HANDOFF_FLOW := flow/common/handoff
+
+# Sign-off names the corners by their libraries.
+corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+handoff_files = $(1).gds $(1).lef $(1).v $(1).pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
+handoff_macro_libs_aln_tile :=
+handoff_macro_libs_aln_top := $(MACRO_LIB_FILES_ALL)
+
+.PHONY: handoff
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/manifest.tsv)
+
+# Copies of the layout and of the sign-off run, and the constraints of each mode
+# with the sign-off procedure resolved on the final database and the sign-off
+# parasitics of every corner.
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(SIGNOFF_RUNS)/$(1)/report.json
+	@mkdir -p $$(@D)
+	cp build/$(1)/$(1).gds $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(SIGNOFF_RUNS)/$(1)/layout/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).pg.v: $(SIGNOFF_RUNS)/$(1)/layout/final.pg.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(SIGNOFF_RUNS)/$(1)/report.json
+	@mkdir -p $$(@D)
+	cp $(SIGNOFF_RUNS)/$(1)/parasitics/$$(call corner_tag,$$*).spef $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: export CORNERS := $(HANDOFF_CORNERS)
+$(HANDOFF)/$(1)/$(1).%.sdc: export MACRO_LIB_FILES := $(handoff_macro_libs_$(1))
+$(HANDOFF)/$(1)/$(1).%.sdc: export TILE_LIB_SLOW := $(TILE)/aln_tile_slow.lib
+$(HANDOFF)/$(1)/$(1).%.sdc: export TILE_LIB_TYPICAL := $(TILE)/aln_tile_typical.lib
+$(HANDOFF)/$(1)/$(1).%.sdc: export TILE_LIB_FAST := $(TILE)/aln_tile_fast.lib
+$(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_LEVEL := $(1)
+$(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_MODE = $$*
+$(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_DATABASE := build/$(1)/6_final.odb
+$(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_PARASITICS := $(SIGNOFF_RUNS)/$(1)/parasitics
+$(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_SDC = $$@
+$(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_COMMIT = $$(handoff_commit)
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(HANDOFF_FLOW)/sdc.tcl $(SIGNOFF_RUNS)/$(1)/report.json
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	$$(call run_pnr,$(HANDOFF_FLOW)/sdc.tcl,$(HANDOFF_WORK)/$(1).$$*.sdc.log) || { tail -3 $(HANDOFF_WORK)/$(1).$$*.sdc.log; exit 1; }
+	@grep -h "^handoff sdc:" $(HANDOFF_WORK)/$(1).$$*.sdc.log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The tile's abstract and timing views are those that the top was built and
+# signed off with.
+$(HANDOFF)/aln_tile/aln_tile.lef: $(SIGNOFF_RUNS)/aln_top/report.json
+	@mkdir -p $(@D)
+	cp $(TILE)/aln_tile.lef $@
+
+$(HANDOFF)/aln_tile/aln_tile_%.lib: $(SIGNOFF_RUNS)/aln_top/report.json
+	@mkdir -p $(@D)
+	cp $(TILE)/aln_tile_$*.lib $@
+
+# The top's abstract is the L, with the notch obstructed on every layer that
+# the floorplan obstructs there.
+$(HANDOFF)/aln_top/aln_top.lef: export HANDOFF_LEF = $@
+$(HANDOFF)/aln_top/aln_top.lef: flow/aln_top/abstract.tcl $(SIGNOFF_RUNS)/aln_top/report.json
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call run_pnr,flow/aln_top/abstract.tcl,$(HANDOFF_WORK)/aln_top.abstract.log) || { tail -3 $(HANDOFF_WORK)/aln_top.abstract.log; exit 1; }
+	@grep -h "^abstract:" $(HANDOFF_WORK)/aln_top.abstract.log
+
+# The top's timing views, like the tile's, come from constraints without the
+# ports' driving cell, one corner a session, each with the tile's view of its
+# corner.
+$(HANDOFF_WORK)/aln_top.views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/aln_top/aln_top_%.lib: export CORNERS = $*
+$(HANDOFF)/aln_top/aln_top_%.lib: export MACRO_LIB_FILES := $(MACRO_LIB_FILES_ALL)
+$(HANDOFF)/aln_top/aln_top_%.lib: export TILE_LIB_SLOW := $(TILE)/aln_tile_slow.lib
+$(HANDOFF)/aln_top/aln_top_%.lib: export TILE_LIB_TYPICAL := $(TILE)/aln_tile_typical.lib
+$(HANDOFF)/aln_top/aln_top_%.lib: export TILE_LIB_FAST := $(TILE)/aln_tile_fast.lib
+$(HANDOFF)/aln_top/aln_top_%.lib: export VIEW_SDC = $(HANDOFF_WORK)/aln_top.views.sdc
+$(HANDOFF)/aln_top/aln_top_%.lib: export VIEW_LIB = $@
+$(HANDOFF)/aln_top/aln_top_%.lib: $(HANDOFF_WORK)/aln_top.views.sdc flow/aln_top/views.tcl $(SIGNOFF_RUNS)/aln_top/report.json
+	@mkdir -p $(@D)
+	$(call run_pnr,flow/aln_top/views.tcl,$(HANDOFF_WORK)/aln_top.views_$*.log) || { tail -3 $(HANDOFF_WORK)/aln_top.views_$*.log; exit 1; }
+
+# MANIFEST
+# Rewritten on every call, so that a layout changed since its sign-off run is
+# always caught. The top's run also read the tile's abstract, views and GDS.
+handoff_copies = $(1).gds=build/$(1)/$(1).gds \
+	$(1).v=$(SIGNOFF_RUNS)/$(1)/layout/final.v $(1).pg.v=$(SIGNOFF_RUNS)/$(1)/layout/final.pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef=$(SIGNOFF_RUNS)/$(1)/parasitics/$(call corner_tag,$(corner)).spef)
+handoff_constraints = $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc=constraints/$(1).$(mode).sdc,build/$(1)/6_final.odb,$(SIGNOFF_RUNS)/$(1)/parasitics)
+
+$(HANDOFF)/aln_tile/manifest.tsv: $(addprefix $(HANDOFF)/aln_tile/,$(call handoff_files,aln_tile)) FORCE
+	python3 $(HANDOFF_FLOW)/manifest.py --level aln_tile --folder $(@D) --run $(SIGNOFF_RUNS)/aln_tile \
+		--layout $(TILE)/aln_tile.gds $(TILE)/6_final.def \
+		--copy $(call handoff_copies,aln_tile) aln_tile.lef=$(TILE)/aln_tile.lef \
+			$(foreach corner,$(HANDOFF_CORNERS),aln_tile_$(corner).lib=$(TILE)/aln_tile_$(corner).lib) \
+		--made $(call handoff_constraints,aln_tile)
+
+$(HANDOFF)/aln_top/manifest.tsv: $(addprefix $(HANDOFF)/aln_top/,$(call handoff_files,aln_top)) FORCE
+	python3 $(HANDOFF_FLOW)/manifest.py --level aln_top --folder $(@D) --run $(SIGNOFF_RUNS)/aln_top \
+		--layout $(TOP)/aln_top.gds $(TOP)/6_final.def $(TILE)/aln_tile.gds $(TILE)/aln_tile.lef \
+			$(foreach corner,$(HANDOFF_CORNERS),$(TILE)/aln_tile_$(corner).lib) \
+		--copy $(call handoff_copies,aln_top) \
+		--made aln_top.lef=$(TOP)/6_final.odb \
+			$(foreach corner,$(HANDOFF_CORNERS),aln_top_$(corner).lib=$(TOP)/6_final.odb,$(TOP)/6_final.spef,$(TILE)/aln_tile_$(corner).lib) \
+			$(call handoff_constraints,aln_top)
+
 # CONTINUOUS INTEGRATION
 # Function checks on the RTL, the flow of both levels through global placement
 # with the tile's equivalence check, the floorplan checks, and the early sign-off
