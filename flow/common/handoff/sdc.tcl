@@ -73,6 +73,11 @@ puts $file "# Port budgets count from the clock pin of the register nearest the 
 puts $file [join $notes \n]
 puts $file ""
 puts -nonewline $file $resolved
+puts $file ""
+puts $file "# CLOCK TREE"
+puts $file "# The layout is routed, so the clocks arrive through their trees. The sign-off"
+puts $file "# procedure set this itself."
+puts $file "set_propagated_clock \[all_clocks\]"
 close $file
 puts "handoff sdc: $level $mode, [llength $clocks] clocks resolved"
 puts [join $notes \n]
