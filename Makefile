@@ -397,7 +397,7 @@ handoff_files = $(1).gds $(1).lef $(1).v $(1).pg.v \
 handoff_macro_libs_aln_tile :=
 handoff_macro_libs_aln_top := $(MACRO_LIB_FILES_ALL)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/manifest.tsv)
 
 # Copies of the layout and of the sign-off run, and the constraints of each mode
@@ -497,6 +497,25 @@ $(HANDOFF)/aln_top/manifest.tsv: $(addprefix $(HANDOFF)/aln_top/,$(call handoff_
 		--made aln_top.lef=$(TOP)/6_final.odb \
 			$(foreach corner,$(HANDOFF_CORNERS),aln_top_$(corner).lib=$(TOP)/6_final.odb,$(TOP)/6_final.spef,$(TILE)/aln_tile_$(corner).lib) \
 			$(call handoff_constraints,aln_top)
+
+# READ-BACK
+# Each view is read once by a tool other than the one that wrote it, and a
+# figure that both give is compared: the abstract against the GDS, the netlists
+# against the database, each timing view against the level's own timing of its
+# ports, and the netlist, parasitics and constraints together against the
+# sign-off run's slack. The figures go to $(HANDOFF_CHECK)/summary.tsv. It exits
+# 1 on a mismatch and 2 when it cannot run. HANDOFF_CHECK_PARTS picks some of
+# abstract, netlists, views and timing.
+HANDOFF_CHECK := $(HANDOFF)/check
+HANDOFF_CHECK_PARTS ?= abstract netlists views timing
+
+handoff-check: export TIMER_COMMAND = $(timer_command)
+handoff-check: export STA_COMMAND = sta -threads $(THREADS) -no_init -no_splash -exit
+handoff-check: export YOSYS_COMMAND = yosys -q
+handoff-check: export LAYOUT_PYTHON = $(PYTHON_EXE)
+handoff-check:
+	python3 $(HANDOFF_FLOW)/check.py --handoff $(HANDOFF) --runs $(SIGNOFF_RUNS) --out $(HANDOFF_CHECK) \
+		--levels $(HANDOFF_LEVELS) --only $(HANDOFF_CHECK_PARTS)
 
 # CONTINUOUS INTEGRATION
 # Function checks on the RTL, the flow of both levels through global placement
