@@ -114,8 +114,8 @@ class Check:
             raise CouldNotRun(f"lef_gds ended with {status} (see {log})")
         size = re.search(r"size LEF (\S+ x \S+) um, GDS die (\S+ x \S+) um", text)
         self.record(level, "LEF", "size (um)", size.group(1), size.group(2), size.group(1) == size.group(2))
-        for layer, lef, gds in re.findall(r"^lef_gds: \S+ (M\d) pin shapes LEF (\d+), GDS (\d+)", text, re.M):
-            self.record(level, "LEF", f"{layer} pin shapes", lef, gds, lef == gds)
+        for layer, lef, gds, both in re.findall(r"^lef_gds: \S+ (M\d) pin shapes LEF (\d+), GDS (\d+), (\d+) in both", text, re.M):
+            self.record(level, "LEF", f"{layer} pin shapes", lef, gds, lef == gds == both, f"{both} in both")
         pins = re.search(r"pins LEF (\d+), GDS (\d+), (\d+) in both", text)
         self.record(level, "LEF", "pins by name and place", pins.group(1), pins.group(2),
                     pins.group(1) == pins.group(2) == pins.group(3) and not re.search(r"^FAIL lef_gds: M\d( pin |: \d+ pin)", text, re.M))

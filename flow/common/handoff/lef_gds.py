@@ -108,7 +108,7 @@ def main():
           f"GDS die {die.width() * layout.dbu:.3f} x {die.height() * layout.dbu:.3f} um, "
           f"GDS cell {top.bbox().width() * layout.dbu:.3f} x {top.bbox().height() * layout.dbu:.3f} um")
     if die.empty() or to_gds(outline) != die:
-        failures.append(f"the abstract's outline {outline} is not the GDS die area {die}")
+        failures.append(f"the abstract's outline {outline.to_dtype(abstract.dbu)} is not the GDS die area {die.to_dtype(layout.dbu)}")
     if not die.empty() and not top.bbox().inside(die):
         failures.append(f"the GDS cell {top.bbox()} reaches outside its die area {die}")
 
@@ -129,7 +129,8 @@ def main():
         lef_pin_names |= {text for text, _, _ in lef_texts}
         gds_pin_names |= {text for text, _, _ in gds_texts}
         if lef_boxes or gds_boxes:
-            print(f"lef_gds: {arguments.top} {name} pin shapes LEF {len(lef_boxes)}, GDS {len(gds_boxes)}; "
+            print(f"lef_gds: {arguments.top} {name} pin shapes LEF {len(lef_boxes)}, GDS {len(gds_boxes)}, "
+                  f"{len(set(lef_boxes) & set(gds_boxes))} in both; "
                   f"labels LEF {len(lef_texts)}, GDS {len(gds_texts)}")
         for box in sorted(set(lef_boxes) ^ set(gds_boxes))[:5]:
             side = "abstract" if box in lef_boxes else "GDS"
