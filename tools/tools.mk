@@ -81,6 +81,14 @@ aln_tile-equiv-place: $(TILE)/3_place.odb $(TILE_NETLIST)
 # timer, on four threads beside the layout runs.
 timer_command = $(PNR) -threads 4 -no_init -no_splash -exit
 
+# HAND-OFF READ-BACK
+# Each view is read back by a tool other than the one that wrote it: the
+# router's timing views, abstract and constraints by OpenSTA and KLayout, the
+# netlists by Yosys. The router's timer gives the layout's own figures.
+handoff_timer = $(timer_command)
+handoff_sta = sta -threads $(THREADS) -no_init -no_splash -exit
+handoff_yosys = yosys -q
+
 # OWN CHECKS
 # The checks' scripts expand these lines (eval) with their own shell variables,
 # so that every option of the tools stays here. The simulator runs in four
