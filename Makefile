@@ -509,9 +509,9 @@ $(HANDOFF)/aln_top/manifest.tsv: $(addprefix $(HANDOFF)/aln_top/,$(call handoff_
 HANDOFF_CHECK := $(HANDOFF)/check
 HANDOFF_CHECK_PARTS ?= abstract netlists views timing
 
-handoff-check: export TIMER_COMMAND = $(timer_command)
-handoff-check: export STA_COMMAND = sta -threads $(THREADS) -no_init -no_splash -exit
-handoff-check: export YOSYS_COMMAND = yosys -q
+handoff-check: export TIMER_COMMAND = $(handoff_timer)
+handoff-check: export STA_COMMAND = $(handoff_sta)
+handoff-check: export YOSYS_COMMAND = $(handoff_yosys)
 handoff-check: export LAYOUT_PYTHON = $(PYTHON_EXE)
 handoff-check:
 	python3 $(HANDOFF_FLOW)/check.py --handoff $(HANDOFF) --runs $(SIGNOFF_RUNS) --out $(HANDOFF_CHECK) \
