@@ -153,6 +153,15 @@ run reported them. Each run has a short record beside this file.
      - 0
      - 0
      - flat +42.4 ps, IR 1.84% in all
+   * - handoff-01
+     - both
+     - hand-off views of the release-01 build, each read back by another tool
+     - +43.0 / +45.0 (read back)
+     - 0
+     - +8.2 / +9.2 (FF, read back)
+     - 
+     - 
+     - 97 figures agree; the top's two resets not compared
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
