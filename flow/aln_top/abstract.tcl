@@ -6,9 +6,10 @@ write_abstract_lef -bloat_occupied_layers $lef
 
 # NOTCH
 # The abstract covers the whole die rectangle on every occupied layer. It is
-# rewritten as the L, in two rectangles, and the notch as an obstruction of its
-# own on each layer that the database obstructs there, so that the shape of the
-# block and its notch can be told apart in the abstract.
+# rewritten as the L, in two rectangles, and the notch is left free on every
+# layer, because the image pins face into it from its inner edges and the chip
+# reaches them only through it. The block itself keeps out of the notch, as the
+# database's obstructions there say.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set notch {}
@@ -45,17 +46,9 @@ foreach {line layer right top} $layers {
   append outline "    LAYER $layer ;\n"
   append outline "     RECT  0 0 $width $y ;\n"
   append outline "     RECT  0 $y $x $height ;\n"
-  if {[dict exists $notch $layer]} {
-    append outline "     RECT  $x $y $width $height ;\n"
-  }
 }
 if {[llength $written] != [regexp -all {LAYER} $body]} {
   error "abstract: OBS holds other shapes than the die rectangle"
-}
-foreach layer [dict keys $notch] {
-  if {$layer ni $written} {
-    append outline "    LAYER $layer ;\n     RECT  $x $y $width $height ;\n"
-  }
 }
 append outline "  END\n"
 set text [string map [list $whole "\n$outline"] $text]
@@ -63,4 +56,4 @@ set text [string map [list $whole "\n$outline"] $text]
 set file [open $lef w]
 puts -nonewline $file $text
 close $file
-puts "abstract: $width x $height um, notch from $x $y on [llength [dict keys $notch]] layers, OBS on [llength $written] layers"
+puts "abstract: $width x $height um, notch from $x $y free on every layer, the L obstructed on [llength $written] layers"

@@ -35,7 +35,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--tech", required=True, help="the platform's KLayout technology, for the GDS layer map")
-    parser.add_argument("--def", dest="def_file", help="the routed DEF, whose routing blockages the abstract must keep")
+    parser.add_argument("--def", dest="def_file", help="the routed DEF, whose routing blockages mark the notch that the abstract leaves free")
     arguments = parser.parse_args()
     failures = []
 
@@ -171,8 +171,9 @@ def main():
                             f"obstructions (first gap {uncovered.bbox().to_dtype(layout.dbu)})")
 
     # NOTCH
-    # Each routing blockage of the DEF stands as an obstruction of its layer in
-    # the abstract, and no GDS shape of any layer and no pin lies inside it.
+    # The routing blockages of the DEF mark the notch. The abstract leaves each
+    # one free of obstructions and pins, so that the chip reaches the image
+    # pins through it, and no GDS shape of any layer lies inside it.
     if arguments.def_file:
         blockages = notch_blockages(arguments.def_file)
         if not blockages:
@@ -189,17 +190,18 @@ def main():
             for values in boxes:
                 box = db.Box(*(round(value * def_scale) for value in values))
                 inner = box.enlarged(-1, -1)
-                missing = db.Region(box) - db.Region([to_gds(polygon.bbox()) for polygon in obstructed.each()])
-                if not missing.is_empty():
-                    failures.append(f"{name}: the blockage {box.to_dtype(layout.dbu)} is not obstructed in the abstract")
+                covered = db.Region(inner) & db.Region([to_gds(polygon.bbox()) for polygon in obstructed.each()])
+                if not covered.is_empty():
+                    failures.append(f"{name}: the abstract obstructs {covered.bbox().to_dtype(layout.dbu)} inside the "
+                                    f"notch {box.to_dtype(layout.dbu)}")
                 shapes = 0
                 for layer_name in mask_layers:
                     index = gds_index(layer_name)
                     if index is not None:
                         shapes += sum(1 for _ in top.begin_shapes_rec_overlapping(index, inner))
                 pins = sum(1 for polygon in lef_region(f"{name}.PIN").each() if to_gds(polygon.bbox()).overlaps(inner))
-                print(f"lef_gds: {arguments.top} {name} blockage {box.to_dtype(layout.dbu)}: obstructed in the abstract "
-                      f"{'yes' if missing.is_empty() else 'no'}, GDS shapes inside {shapes}, abstract pins inside {pins}")
+                print(f"lef_gds: {arguments.top} {name} notch {box.to_dtype(layout.dbu)}: free in the abstract "
+                      f"{'yes' if covered.is_empty() else 'no'}, GDS shapes inside {shapes}, abstract pins inside {pins}")
                 if shapes:
                     failures.append(f"{name}: {shapes} GDS shapes lie inside the blockage {box.to_dtype(layout.dbu)}")
                 if pins:
