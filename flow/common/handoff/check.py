@@ -119,12 +119,14 @@ class Check:
         pins = re.search(r"pins LEF (\d+), GDS (\d+), (\d+) in both", text)
         self.record(level, "LEF", "pins by name and place", pins.group(1), pins.group(2),
                     pins.group(1) == pins.group(2) == pins.group(3) and not re.search(r"^FAIL lef_gds: M\d( pin |: \d+ pin)", text, re.M))
-        blockages = re.findall(r"^lef_gds: \S+ (M\d) blockage \S+: obstructed in the abstract (\S+), GDS shapes inside (\d+), "
+        blockages = re.findall(r"^lef_gds: \S+ (M\d) notch \S+: free in the abstract (\S+), GDS shapes inside (\d+), "
                                r"abstract pins inside (\d+)", text, re.M)
+        if level != "aln_tile" and not blockages:
+            raise CouldNotRun(f"no notch figures from lef_gds (see {log})")
         if blockages:
-            obstructed = sum(1 for _, done, _, _ in blockages if done == "yes")
+            free = sum(1 for _, done, _, _ in blockages if done == "yes")
             shapes = sum(int(count) for _, _, count, _ in blockages)
-            self.record(level, "LEF", "notch obstructed on layers", obstructed, len(blockages), obstructed == len(blockages))
+            self.record(level, "LEF", "notch free in the abstract on layers", free, len(blockages), free == len(blockages))
             self.record(level, "LEF", "GDS shapes and pins in the notch", shapes, 0,
                         shapes == 0 and all(pins == "0" for _, _, _, pins in blockages))
         cover = [line for line in text.splitlines() if "under the abstract's obstructions" in line]

@@ -155,6 +155,20 @@ def main():
     # OBSTRUCTIONS
     # Every metal shape of the GDS, the cells' and blocks' included, lies under
     # the abstract's obstructions or pins of its layer, so nothing inside shows.
+    # The notch is left out here, and below no shape may lie in it.
+    notch = db.Region()
+    if arguments.def_file:
+        def_scale = 1.0
+        with open(arguments.def_file) as file:
+            for line in file:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    def_scale = 1.0 / (int(match.group(1)) * layout.dbu)
+                    break
+        for boxes in notch_blockages(arguments.def_file).values():
+            for values in boxes:
+                notch.insert(db.Box(*(round(value * def_scale) for value in values)))
+        notch.merge()
     for name in metals:
         index = gds_index(name)
         pin_index = gds_index(f"{name}.PIN")
@@ -165,7 +179,7 @@ def main():
         if extent.empty():
             continue
         cover = db.Region([to_gds(polygon.bbox()) for polygon in (lef_region(f"{name}.OBS") + lef_region(f"{name}.PIN")).each()])
-        uncovered = db.Region(extent) - cover
+        uncovered = db.Region(extent) - notch - cover
         if not uncovered.is_empty():
             failures.append(f"{name}: GDS shapes in {extent.to_dtype(layout.dbu)} are not all under the abstract's "
                             f"obstructions (first gap {uncovered.bbox().to_dtype(layout.dbu)})")
