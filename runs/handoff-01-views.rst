@@ -54,12 +54,16 @@ Sign-off extracts one set of parasitics and names it for each corner, so the
 three SPEF files of a level are the same bytes.
 
 The top's abstract is the L. ``write_abstract_lef -bloat_occupied_layers``
-covers the whole die rectangle on each occupied layer, so the notch was
-obstructed but could not be told from the block. The script rewrites each
-layer's obstruction as the L in two rectangles and adds the notch
-(325.296, 118.8 to 525.312, 226.8 um) as an obstruction of its own on M1 to
-M9, the layers that the floorplan blocks there. The tiles and SRAMs show only
-as that cover, and the abstract's 313 pins are the top's own ports.
+covers the whole die rectangle on each occupied layer, so the notch could not
+be told from the block. The script rewrites each layer's obstruction as the L
+in two rectangles. A first version also obstructed the notch
+(325.296, 118.8 to 525.312, 226.8 um) on M1 to M9, as the floorplan does
+inside the block. The image pins stand on the notch's inner edges and face
+into it, so a router at the chip level could then not reach them, and the
+final abstract leaves the notch free on every layer. The block itself keeps
+out of it, which the GDS confirms: no shape lies inside. The tiles and SRAMs
+show only as the L's cover, and the abstract's 313 pins are the top's own
+ports.
 
 The constraints source the sign-off procedure ``at_mean_arrival``, which
 returns the clock pin of the register nearest the registers' mean arrival.
@@ -92,7 +96,7 @@ give is compared. ``build/handoff/check/summary.tsv`` holds all 97 figures.
    * - LEF, KLayout
      - GDS: die, pin shapes and labels, metal under the obstructions, notch
      - 93.528 x 47.520 um, 85 of 85 pin shapes, 69 pins
-     - 525.312 x 226.800 um, 407 of 407 pin shapes, 313 pins, notch obstructed on 9 of 9 layers, 0 GDS shapes in it
+     - 525.312 x 226.800 um, 407 of 407 pin shapes, 313 pins, notch free on 9 of 9 layers, 0 GDS shapes in it
    * - netlists, Yosys
      - database cells without supply-only masters, ports
      - 16,581 cells, 67 and 69 port bits
@@ -117,7 +121,7 @@ give is compared. ``build/handoff/check/summary.tsv`` holds all 97 figures.
 ::
 
     lef_gds: aln_top M4 pin shapes LEF 180, GDS 180, 180 in both; labels LEF 180, GDS 180
-    lef_gds: aln_top M9 blockage (325.296,118.8;525.312,226.8): obstructed in the abstract yes, GDS shapes inside 0, abstract pins inside 0
+    lef_gds: aln_top M9 notch (325.296,118.8;525.312,226.8): free in the abstract yes, GDS shapes inside 0, abstract pins inside 0
     signoff_timing: 39271 nets, 0 loaded drivers without parasitics
     signoff_timing: setup 45.00 ps, hold 28.10 ps
     handoff_check: PASS, 97 figures in build/handoff/check/summary.tsv
@@ -201,11 +205,12 @@ and ``Error 2`` and exits 2 in both cases.
 Open and unchecked
 ------------------
 
-- The top's image pins stand on the notch's inner edges, 0.1 um inside the L,
-  where the layout places them. With the notch an obstruction on every layer, a
-  router at the chip level cannot reach them from the notch. Either the
-  integration opens the notch's obstruction in its copy or the abstract drops
-  it; we kept it as the floorplan has it.
+- The notch is free in the abstract so that the image pins can be reached.
+  A copy of the abstract with the notch obstructed on M3 failed the read-back
+  (``FAIL lef_gds: M3: the abstract obstructs ... inside the notch``, exit 1).
+  The figures above come from the first version, which obstructed the notch.
+  The read-back of the final abstract (``make handoff-check`` after the
+  change) passed with 97 figures, among them the notch free on 9 of 9 layers.
 - The GDS is written and read back by KLayout alone. Its bytes are those that
   sign-off's DRC and LVS read, since its hash equals the one in the run's
   report, but no second tool has read it here.
