@@ -208,9 +208,9 @@ Open and unchecked
 - The notch is free in the abstract so that the image pins can be reached.
   A copy of the abstract with the notch obstructed on M3 failed the read-back
   (``FAIL lef_gds: M3: the abstract obstructs ... inside the notch``, exit 1).
-  The figures above come from the first version, which obstructed the notch.
   The read-back of the final abstract (``make handoff-check`` after the
   change) passed with 97 figures, among them the notch free on 9 of 9 layers.
+  Its other figures equal those of the first version.
 - The GDS is written and read back by KLayout alone. Its bytes are those that
   sign-off's DRC and LVS read, since its hash equals the one in the run's
   report, but no second tool has read it here.
