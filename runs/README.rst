@@ -198,6 +198,15 @@ run reported them. Each run has a short record beside this file.
      - 
      - 
      - 97 figures agree; the top's two resets not compared
+   * - bench-03
+     - both
+     - RTL simulation with checkers bound into the design, scratch branch; refused by sign-off's design check, not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile mutants 30 of 30 and 20 of 20 there
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
