@@ -660,7 +660,7 @@ def main():
     cases = [builder(lags_h) for builder in CASE_BUILDERS]
     if CASES.exists():
         for entry in CASES.iterdir():
-            if entry.is_dir():
+            if entry.is_dir() and not entry.name.startswith("tile_"):
                 shutil.rmtree(entry)
     CASES.mkdir(parents=True, exist_ok=True)
     with open(CASES / "README", "w") as handle:
