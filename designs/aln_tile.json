@@ -20,24 +20,9 @@
     "sync": true
   },
   "bench": {
-    "top": "aln_tb",
+    "top": "aln_tile_tb",
     "files": [
-      "rtl/aln_blur.sv",
-      "rtl/aln_broadcast_stage.sv",
-      "rtl/aln_config.sv",
-      "rtl/aln_divider.sv",
-      "rtl/aln_feeder.sv",
-      "rtl/aln_image_writer.sv",
-      "rtl/aln_peak_fit.sv",
-      "rtl/aln_pingpong.sv",
-      "rtl/aln_rasterizer.sv",
-      "rtl/aln_reset_sync.sv",
-      "rtl/aln_ring.sv",
-      "rtl/aln_sram.sv",
-      "rtl/aln_sync.sv",
-      "rtl/aln_top.sv",
-      "rtl/aln_unload.sv",
-      "tb/aln_tb.sv"
+      "tb/aln_tile_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -45,20 +30,13 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=partial_load",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=backpressure",
-      "+test=config_change",
-      "+test=raster",
-      "+test=realign",
-      "+test=kernel",
-      "+test=peaks",
-      "+test=reset_ahead"
+      "+test=disabled",
+      "+test=reset_compute",
+      "+test=reset_fill",
+      "+test=reset_read_out",
+      "+test=back_to_back"
     ]
   },
   "spec": "doc/plan.rst",

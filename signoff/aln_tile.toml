@@ -49,14 +49,11 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# The bench runs the tile where it stands in the top, beside the top's memories.
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+# Full load is the workload run's span from its first slot to its last capture.
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 [[inserted]]
 hold = { scan_en = 0 }
