@@ -1,11 +1,3 @@
-"""Cycle-exact model of one correlation tile at its ports.
-
-Every register of the tile is kept, and each loads only where its clock gate
-opens (*Dresden-ALN plan*, section Clock gating and power) or in a reset cycle.
-A value that was never loaded is None, and so is every value computed from one,
-so that a testbench can skip the cycles in which the score output is unknown.
-"""
-
 import aln_model as model
 
 PIXEL_BITS = 8
@@ -82,6 +74,8 @@ def signed_score(value):
     return value - (1 << SCORE_BITS) if value >> (SCORE_BITS - 1) else value
 
 
+# Every register loads only where its clock gate opens or in a reset cycle. A value never loaded is None,
+# and so is every value computed from one, so that the testbench skips the cycles in which sc_score is unknown.
 class Tile:
     CONTROLS = ("enable_edge", "compute_edge", "first_edge", "last_edge", "shift_request",
                 "shift_load", "operand_load", "operand_first", "operand_last",

@@ -1,13 +1,3 @@
-"""Writes the tile testbench's cases into tests/cases/tile_NAME/cycles.hex.
-
-Each file is generated from the tile model and is not edited by hand. After a
-comment line come four header words (cycle count, first and last cycle of the
-power window, reserved) and then one word per cycle: the pins in bits 30:0
-(core_rst_n, bc_enable, bc_compute, bc_first, bc_last, bc_operand, bc_pixel,
-sc_shift from bit 0 up), the expected sc_score in bits 61:32 and its known
-flag in bit 62.
-"""
-
 import shutil
 import sys
 from pathlib import Path
@@ -113,6 +103,8 @@ class Schedule:
             tile.step(pins)
         return expected
 
+    # One comment line, four header words (cycles, first and last cycle of the power window, spare), then one
+    # word a cycle: the pins in bits 30:0 as Inputs.word packs them, sc_score in 61:32 and its known flag in 62.
     def write(self):
         expected = self.evaluate()
         folder = CASES / f"tile_{self.name}"
