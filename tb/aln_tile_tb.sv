@@ -64,8 +64,10 @@ module aln_tile_tb;
 
   // FAILURE
   int cycle = 0;
+  bit failed = 1'b0;
 
   function automatic void fail(string message);
+    failed = 1'b1;
     $display("BENCH FAIL %s: %s at cycle %0d", test, message, cycle);
     $finish;
   endfunction
@@ -131,7 +133,8 @@ module aln_tile_tb;
       $display("FIGURE power_from_ns %0d", power_from_ns);
       $display("FIGURE power_to_ns %0d", power_to_ns);
     end
-    $display("BENCH PASS");
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 
