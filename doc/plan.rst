@@ -1039,6 +1039,42 @@ result bit-exact against the model. Its runs are chosen with ``+test=NAME``:
 
 The cases are generated from the reference model into tests/cases/.
 
+The tile has a testbench of its own. It plays generated cycle files into the
+tile's ports and compares ``sc_score`` in every cycle with a cycle-exact model
+that keeps each of the tile's registers and loads it only where its gate
+opens or in reset. Cycles in which the model does not yet know the score, after
+a start from unknown values, are not compared. The model's captures of clips
+without a reset are checked against the reference model's scores before the
+files are written. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - ``workload``
+     - two realistic clips back to back, each read out during the next, gives
+       the tile's full-load activity from the first slot to the last capture
+   * - ``disabled``
+     - an enabled clip followed by a disabled one whose compute, first and
+       last flags still toggle, stray flags after it, read-outs before and
+       after
+   * - ``reset_compute``
+     - core resets of 5, 1 and 2H + 3 cycles in compute slots, with the
+       clip's slots going on across them
+   * - ``reset_fill``
+     - resets of 3 and 2 cycles in one row's fill slots and of 1 cycle at a
+       row's first slot, with the clip going on
+   * - ``reset_read_out``
+     - resets in mid-read-out with a shift in the last reset cycle, right
+       after a capture, on a pending capture, and of 2H + 2 cycles over a full
+       chain
+   * - ``back_to_back``
+     - four clips back to back, two of them at operands of -255 and 255 on
+       pixels of 255, idle cycles between some rows, read-outs on either side
+       of the capture's cycle
+
 Besides the testbench: a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, flat
 timing across the hierarchy, and a check of each target that sign-off does not
