@@ -36,7 +36,8 @@
       "+test=reset_compute",
       "+test=reset_fill",
       "+test=reset_read_out",
-      "+test=back_to_back"
+      "+test=back_to_back",
+      "+test=reset_stages"
     ]
   },
   "spec": "doc/plan.rst",

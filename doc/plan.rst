@@ -1074,6 +1074,10 @@ files are written. Its runs:
      - four clips back to back, two of them at operands of -255 and 255 on
        pixels of 255, idle cycles between some rows, read-outs on either side
        of the capture's cycle
+   * - ``reset_stages``
+     - one-cycle resets as a clip's first or last slot passes each of its
+       six control stages, with a second reset where a kept first flag would
+       load the accumulators
 
 Besides the testbench: a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, flat

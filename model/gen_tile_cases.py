@@ -253,7 +253,33 @@ def run_back_to_back(lags_h):
     return schedule
 
 
-RUNS = [run_workload, run_disabled, run_reset_compute, run_reset_fill, run_reset_read_out, run_back_to_back]
+def run_reset_stages(lags_h):
+    rng = gen_cases.Random(507)
+    schedule = Schedule("reset_stages", lags_h, rng)
+    start = FIRST_RESET + 4
+
+    # One-cycle resets as a clip's first or last slot passes each control stage. A first flag kept through
+    # a reset shows only when the accumulators next load in reset, hence the second reset in cycle f + 4,
+    # and only in a clip that still captures, hence a last slot left alone or reset from f + 5 on.
+    pairs = [(None, None), (1, 5), (2, 6), (3, 5), (4, 6), (5, 5), (6, 6),
+             (None, 1), (None, 2), (None, 3), (None, 4)]
+    for index, (first_stage, last_stage) in enumerate(pairs):
+        last = schedule.clip(start, *random_clip(rng), tile=index % 8, check=False)
+        first = start + lags_h
+        if first_stage:
+            schedule.reset(first + first_stage, 1)
+            if first_stage <= 3:
+                schedule.reset(first + 4, 1)
+        if last_stage:
+            schedule.reset(last + last_stage, 1)
+        schedule.read_out(last + 12, 2 * lags_h - index % 3)
+        start = last + 2 * lags_h + 16
+    schedule.idle(start + 10)
+    return schedule
+
+
+RUNS = [run_workload, run_disabled, run_reset_compute, run_reset_fill, run_reset_read_out, run_back_to_back,
+        run_reset_stages]
 
 
 def main():

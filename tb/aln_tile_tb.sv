@@ -8,7 +8,7 @@ module aln_tile_tb;
 
   // CASE FILE
   localparam int HEADER = 4;
-  localparam int MAX_CYCLES = 32768;
+  localparam int MAX_CYCLES = 65536;
   localparam int KNOWN_BIT = 62;
 
   // DUT PORTS
