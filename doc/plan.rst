@@ -1042,7 +1042,8 @@ The cases are generated from the reference model into tests/cases/.
 The tile has a testbench of its own. It plays generated cycle files into the
 tile's ports and compares ``sc_score`` in every cycle with a cycle-exact model
 that keeps each of the tile's registers and loads it only where its gate
-opens or in reset. Cycles in which the model does not yet know the score, after
+opens or in reset. The score is compared a quarter and three quarters into
+each cycle. Cycles in which the model does not yet know the score, after
 a start from unknown values, are not compared. The model's captures of clips
 without a reset are checked against the reference model's scores before the
 files are written. Its runs:
@@ -1077,7 +1078,8 @@ files are written. Its runs:
    * - ``reset_stages``
      - one-cycle resets as a clip's first or last slot passes each of its
        six control stages, with a second reset where a kept first flag would
-       load the accumulators
+       load the accumulators, and one just before a last slot, which then
+       passes the pipeline alone
 
 Besides the testbench: a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, flat

@@ -261,8 +261,10 @@ def run_reset_stages(lags_h):
     # One-cycle resets as a clip's first or last slot passes each control stage. A first flag kept through
     # a reset shows only when the accumulators next load in reset, hence the second reset in cycle f + 4,
     # and only in a clip that still captures, hence a last slot left alone or reset from f + 5 on.
+    # A reset just before the last slot leaves that slot alone in the pipeline, with no other group's load
+    # to open the tile gate in its product and accumulate cycles.
     pairs = [(None, None), (1, 5), (2, 6), (3, 5), (4, 6), (5, 5), (6, 6),
-             (None, 1), (None, 2), (None, 3), (None, 4)]
+             (None, 1), (None, 2), (None, 3), (None, 4), (None, -1)]
     for index, (first_stage, last_stage) in enumerate(pairs):
         last = schedule.clip(start, *random_clip(rng), tile=index % 8, check=False)
         first = start + lags_h

@@ -91,6 +91,12 @@ module aln_tile_tb;
     sc_shift = pins[30];
   endtask
 
+  task automatic check_score(logic [63:0] word, string when);
+    if (word[KNOWN_BIT] && sc_score !== word[32 +: SCORE_W])
+      fail($sformatf("sc_score %0d %s in the cycle, expected %0d", $signed(sc_score), when,
+                     $signed(word[32 +: SCORE_W])));
+  endtask
+
   initial begin : main
     string path;
     int checked;
@@ -111,20 +117,21 @@ module aln_tile_tb;
     power_to = int'(words[2]);
     checked = 0;
 
+    // The score is compared early and late in each cycle, so that a register clocked on the wrong edge shows.
     for (cycle = 0; cycle < cycles; cycle++) begin
       @(posedge core_clk);
       #(period_ns / 4.0);
       word = words[HEADER + cycle];
-      if (word[KNOWN_BIT]) begin
-        if (sc_score !== word[32 +: SCORE_W])
-          fail($sformatf("sc_score %0d, expected %0d", $signed(sc_score), $signed(word[32 +: SCORE_W])));
-        checked++;
-      end
+      check_score(word, "early");
       if (cycle == power_from)
         power_from_ns = longint'($realtime);
       if (cycle == power_to)
         power_to_ns = longint'($realtime);
       drive(word[30:0]);
+      #(period_ns / 2.0);
+      check_score(word, "late");
+      if (word[KNOWN_BIT])
+        checked++;
     end
 
     $display("%s: sc_score checked in %0d of %0d cycles", test, checked, cycles);
