@@ -198,6 +198,15 @@ run reported them. Each run has a short record beside this file.
      - 
      - 
      - 97 figures agree; the top's two resets not compared
+   * - bench-04
+     - aln_tile
+     - tile's own testbench against a cycle-exact tile model, seven runs, RTL and gate level
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 30 of 30, control 20 of 20; power 7.727 mW
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
