@@ -245,18 +245,18 @@ which this run answers and which is left for removal.
      - 7.727 mW
 
 Gate-level simulation (``--only gatesim --out build/so-tile-gate4``, 108 s)
-and power (``--only power --out build/so-tile-power``) ran on a copy of the
-routed tile of the same RTL from the main build. The power run was made at
-commit 6077aaa, whose bench and workload file play the same cycles as the
-final ones. Power rises by 1.27 mW (19.7%). The netlist is the same, so the
+and power (``--only power --out build/so-tile-power2``, 171 s) ran on the
+final commit, with a copy of the routed tile of the same RTL from the main
+build. An earlier power run at commit 6077aaa gave the same 7.7268 mW. Power
+rises by 1.27 mW (19.7%). The netlist is the same, so the
 difference is the activity: the window now holds back-to-back slots of an
 enabled tile alone, with other images and templates than the top's workload.
 We did not split the difference further. Internal, switching and leakage
 power are 5.106, 2.595 and 0.026 mW, with 1.784 mW in the clock network, over
 9,659 ns::
 
-    PASS  power        3 of 3 items passed, 217 s
-            note: activity is counted from 51 to 9710 ns of the run's 9748.5
+    PASS  power        3 of 3 items passed, 171 s
+            note: activity is counted from 51 to 9710 ns of the run's 9748.97
     figures: power_mw=7.7268
 
 Not run
