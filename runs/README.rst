@@ -201,12 +201,16 @@ run reported them. Each run has a short record beside this file.
    * - bench-03
      - both
      - RTL simulation with checkers bound into the design, scratch branch; refused by sign-off's design check, not kept
+   * - bench-04
+     - aln_tile
+     - tile's own testbench against a cycle-exact tile model, seven runs, RTL and gate level
      - 
      - 
      - 
      - 
      - 
      - tile mutants 30 of 30 and 20 of 20 there
+     - mutants 30 of 30, control 20 of 20; power 7.727 mW
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
