@@ -201,6 +201,12 @@ run reported them. Each run has a short record beside this file.
    * - bench-03
      - both
      - RTL simulation with checkers bound into the design, scratch branch; refused by sign-off's design check, not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile mutants 30 of 30 and 20 of 20 there
    * - bench-04
      - aln_tile
      - tile's own testbench against a cycle-exact tile model, seven runs, RTL and gate level
@@ -209,7 +215,6 @@ run reported them. Each run has a short record beside this file.
      - 
      - 
      - 
-     - tile mutants 30 of 30 and 20 of 20 there
      - mutants 30 of 30, control 20 of 20; power 7.727 mW
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
