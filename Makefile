@@ -554,7 +554,7 @@ ci:
 
 ci-function:
 	signoff run signoff/aln_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/aln_top-function
-	signoff run signoff/aln_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI)/aln_tile-function
+	signoff run signoff/aln_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/aln_tile-function
 
 ci-layout:
 	$(MAKE) aln_tile-place aln_tile-equiv-place aln_tile-views aln_top-place
