@@ -11,9 +11,10 @@ block, feed it and time it. What the ports do is specified in *Dresden-ALN
 interface*, and how the sizes were derived in *Dresden-ALN plan*, section
 Floorplan and clocking.
 
-Figures are those of run release-01, the last clean build and sign-off of
-both levels, unless another run is named. Figures that rest on the SRAMs'
-views are marked as estimates, because those views are typical only.
+Figures are those of run release-02, the clean build and sign-off of
+release 1.0 at both levels, unless another run is named. Figures that rest on
+the SRAMs' views are marked as estimates, because those views are typical
+only.
 
 
 Outline and pins
@@ -161,7 +162,7 @@ Layers
      - M1 and M2 rails, M5 to M9 straps, M9 straps as pins
 
 - Over the L no layer is left free. M1 to M7 carry our signals, and M8 and M9
-  carry only our grid. Sign-off found no signal net above M7 (release-01).
+  carry only our grid. Sign-off found no signal net above M7 (release-02).
 - Inside a tile, M6 and above belong to the top, which runs its M6 straps and
   its upper grid across every tile.
 - The notch is free on every layer.
@@ -285,61 +286,67 @@ against the real package, and the IR figures below stand only for this map.
 IR drop
 -------
 
-Static drop is at most 3% per rail, shared as 1.0% in the tile and 2.0% at
-the top (*Dresden-ALN plan*, section Power grid and IR drop). The tile is
-analysed with ideal supplies at its own M5 pins, and the top with ideal
-supplies at the 150 bump points. The two worst figures are added, whichever
-rail and place they come from.
+Static drop is at most 3% per rail of the 0.63 V supply (18.9 mV), shared as
+1.0% (6.3 mV) in the tile and 2.0% (12.6 mV) at the top (*Dresden-ALN plan*,
+section Power grid and IR drop). The tile is analysed with ideal supplies at
+its own M5 pins, and the top with ideal supplies at the 150 bump points. The
+two worst figures are added, whichever rail and place they come from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 16 30 12 16
+   :widths: 16 10 18 28 12 16
 
    * - level
      - rail
-     - drop
+     - drop, of 0.63 V
      - worst point
      - limit
      - run
    * - ``aln_tile``
      - VDD
-     - 0.32% (2.24 mV)
+     - 2.70 mV, 0.43%
      - clock buffer at (11.34, 13.77)
-     - 1.0%
-     - release-01
+     - 6.3 mV
+     - release-02
    * - ``aln_tile``
      - VSS
-     - 0.38% (2.64 mV)
+     - 3.16 mV, 0.50%
      - (11.23, 14.04)
-     - 1.0%
-     - release-01
+     - 6.3 mV
+     - release-02
    * - ``aln_top``
      - VDD
-     - 1.46% (10.2 mV), estimate
+     - 12.2 mV, 1.94%, estimate
      - ``u_tile7`` at (478.93, 84.24)
-     - 2.0%
-     - release-01
+     - 12.6 mV
+     - release-02
    * - ``aln_top``
      - VSS
-     - 1.29% (9.01 mV), estimate
+     - 10.7 mV, 1.70%, estimate
      - ``u_tile5`` at (150.85, 200.88)
-     - 2.0%
-     - release-01
+     - 12.6 mV
+     - release-02
    * - both levels
      - worst
-     - 0.38% + 1.46% = 1.84%, estimate
+     - 3.16 + 12.21 = 15.37 mV, 2.44%, estimate
      -
-     - 3.0%
-     - release-01
+     - 18.9 mV
+     - release-02
 
 - Sign-off takes the drop from the workload's power at the typical corner and
-  states it against that corner's 0.70 V. In millivolts both levels are also
-  inside the 6.3 mV and 12.6 mV that the plan derives at 0.63 V.
+  states it as a share of that corner's 0.70 V (1.74% on the top's VDD). The
+  project's own check adds the drops in mV and holds them to the 0.63 V
+  figures above.
+- The top's VDD drop leaves 0.4 mV of its share. It grew from 10.2 mV in
+  release-01 because each tile now counts with the power of its own
+  testbench's full load (7.73 mW against 6.46 mW from the top's workload).
 - The top's figures are estimates, because the SRAMs' power comes from their
-  typical view and the full-access figures of the plan.
-- The first grid read 4.77% on VDD (run top-04). The finer upper straps and
-  the bump map above brought it to 1.46% (run top-05, confirmed in
-  release-01).
+  typical view. Sign-off's SRAM share of the top's power (about 48 mW) is
+  larger than their Liberty power in the project's own power check
+  (26.9 mW), and we have not found where the difference comes from, so the
+  drop is more likely high than low.
+- The first grid read 4.77% of 0.70 V on VDD (run top-04). The finer upper
+  straps and the bump map above brought it to 1.46% (run top-05).
 
 
 Clocks, resets and modes
@@ -371,10 +378,10 @@ Clocks, resets and modes
   ``scan_en``.
 - The top's tree balances the tiles' clock pins against the tiles' own
   insertion delay. ``core_clk`` skew over the top's registers is 42.2 ps at SS
-  and the clock slew at the registers 25.8 ps at TT (sign-off, release-01).
+  and the clock slew at the registers 25.8 ps at TT (sign-off, release-02).
 - Setup slack is +45.0 ps at SS and hold slack +9.2 ps at FF at the top,
   +43.0 ps and +8.2 ps in the tile, and +42.4 ps and +8.2 ps flat across both
-  levels (release-01).
+  levels (release-02).
 
 Resets
 ------
@@ -498,14 +505,14 @@ every output as loaded with 10 fF.
      - +95.3 ps
 
 In ``shift`` every port has 4 ns outside. The slacks are sign-off's, with its
-extraction (release-01). The resets' recovery at their synchronizers has
+extraction (release-02). The resets' recovery at their synchronizers has
 +653.5 ps (``core_rst_n``) and +848.8 ps (``ring_rst_n``) at SS.
 
 The scan enable runs about 520 um across the die to the far tiles and then
 through each tile's own tree, which is why its budget in ``func`` leaves only
 100 ps outside.
 
-The port-register skew, measured at SS in release-01:
+The port-register skew, measured at SS in release-02:
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +561,7 @@ register and the tile's pin.
      - 443 ps
 
 The tile's registers land +11.4 to +18.6 ps from the top's mean at SS
-(release-01, clock report).
+(release-02, clock report).
 
 
 Scan
@@ -586,8 +593,8 @@ inverts from ``scan_in`` to ``scan_out`` when its flop count is odd.
      - 114
      - the ring
 
-The chain lengths are those of run checks-01. In release-01 every one of the
-20 chains shifted. The longest chain takes 1,804 shift cycles, 18.0 us at
+The chain lengths are those of run release-02, in which every one of the 20
+chains shifted. The longest chain takes 1,804 shift cycles, 18.0 us at
 10 ns.
 
 - ``scan_en`` selects the scan input of every scan flop and is the test enable
@@ -672,7 +679,9 @@ sign-off's runs, and never committed.
        cells.
      -
    * - LEF
-     - abstract with outline, pins and obstructions
+     - abstract: the outline is the die's box, the L is obstructed on every
+       layer and the notch is left free, so that the image pins on its inner
+       edges can be reached from it
      -
    * - Verilog
      - netlist, with supply pins and without
@@ -726,43 +735,45 @@ sign-off's runs, and never committed.
 - The top's netlist instantiates ``aln_tile`` and the two SRAM masters. Timing
   it from its netlist needs the tile's views of the same corner and the kit's
   SRAM views, whose delays our SDC derates by 10% either way.
-- In release-01 the three SPEF files of each level hold the same parasitics.
+- In release-02 the three SPEF files of each level hold the same parasitics.
   Sign-off's extraction uses one set of rules for every corner.
 
 
 Power
 =====
 
-Standard-cell power is measured at TT from the simulator's activity on the
+Standard-cell power is measured at TT from the testbench's activity on the
 final netlists of both levels, the tiles included, and the SRAMs are left out
-(*Dresden-ALN plan*, section Power targets).
+(*Dresden-ALN plan*, section Power targets). Each run is simulated twice: in
+four states, and from a random two-state start, in which every net has a
+value. Both are judged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 18 14 16
+   :widths: 28 20 18 18 16
 
    * - run of the testbench
      - window
-     - standard cells
-     - ratio
+     - four states
+     - random start
      - limit
    * - ``workload`` (full load)
      - 7,831 to 22,321 ns
      - 69.87 mW
-     - 100%
+     - 69.89 mW
      -
    * - ``idle``
      - 418 to 7,019 ns
-     - 3.27 mW
-     - 4.7%
+     - 3.27 mW, 4.7%
+     - 3.42 mW, 4.9%
      - 15%
    * - ``partial_load`` (tiles 0 to 3)
      - 8,110 to 17,770 ns
-     - 37.90 mW
-     - 54.2%
+     - 37.90 mW, 54.2%
+     - 37.97 mW, 54.3%
      - 65%
 
-All three figures are from release-01. Of the idle power 2.28 mW is clock,
+All figures are from release-02. Of the idle power 2.28 mW is clock,
 0.81 mW sequential and 0.19 mW combinational. Full load splits into
 32.06 mW sequential, 20.32 mW combinational and 17.48 mW clock.
 
@@ -775,25 +786,27 @@ All three figures are from release-01. Of the idle power 2.28 mW is clock,
      - run
    * - registers behind a clock gate
      - 98.8% (tile 99.5%, top 95.7%), at least 90%
-     - release-01
-   * - sign-off power of the tile, workload, TT
-     - 6.46 mW
-     - release-01
+     - release-02
+   * - sign-off power of the tile, its own testbench's full load, TT
+     - 7.73 mW
+     - release-02
    * - sign-off power of the top, workload, TT
-     - 107.8 mW, of which 99.6 mW in the tiles and SRAMs (estimate)
-     - release-01
+     - 117.9 mW, of which 109.7 mW in the tiles and SRAMs (estimate)
+     - release-02
 
 The activity has its limits:
 
-- The simulation is four-state at the typical corner. Nets that stay unknown
-  never toggle. In run checks-01 they were 1.4% of the nets in the workload,
-  31.1% in partial load and 65.3% in idle, mostly datapath registers that are
-  never written there, such as those of the disabled tiles. Idle and partial
-  load may therefore read low. Clock pins were never unknown.
+- In four states, nets that stay unknown never toggle: 1.5% of the nets in the
+  workload, 31.2% in partial load and 65.3% in idle, mostly datapath registers
+  that are never written there, such as those of the disabled tiles. From a
+  random two-state start no net is unknown, and the ratios move by 0.2 points
+  at most, because those nets sit behind stopped clocks. Counted as toggling
+  once a cycle, which no net behind a stopped clock can do, they would put
+  idle at 189% and partial load at 141% of full load. Clock pins were never
+  unknown.
 - The own check's full-load figure covers standard cells only. Sign-off's
-  power includes the macros (each tile at the 6.46 mW of its own run) and
-  takes its own window of the workload, start-up and tail included, so the
-  two do not compare directly.
+  power adds the SRAMs and each tile at the power of its own testbench's full
+  load, and takes its own window, so the two do not compare directly.
 - Sign-off's activity comes from a simulation without cell delays, so glitch
   power is left out.
 - Power is measured at TT only.
@@ -810,31 +823,28 @@ of the macros). These figures rest on them and are estimates:
 
 - Every path to or from an SRAM. Our SDC derates the SRAMs' delays by 10% in
   every analysis (1.10 late, 0.90 early).
-- The SRAMs' power. Sign-off takes it from their Liberty and from the
-  full-access figures of the plan (2.5 mW for each 256x128, 1 mW for the
-  256x32). In the own check their Liberty alone reads about 26.9 mW in every
-  run.
-- Sign-off's power of the top (107.8 mW) and with it the top's IR drop
-  (1.46% on VDD, 1.29% on VSS) and the sum over both levels (1.84%).
+- The SRAMs' power, which sign-off takes at about 48 mW and the own check's
+  Liberty reading at 26.9 mW in every run.
+- Sign-off's power of the top (117.9 mW) and with it the top's IR drop
+  (12.2 mV on VDD, 10.7 mV on VSS) and the sum over both levels (15.4 mV).
 - The SRAMs' clock arrival, +17.2 to +35.1 ps from the top's mean at SS, the
-  image SRAMs latest (release-01, clock report).
+  image SRAMs latest (release-02, clock report).
 
 
 Open items
 ==========
 
-- The design is not signed off. The tile's full sign-off is OPEN on its
-  control-logic mutants alone (11 of 20 caught, 70% needed), and the top's is
-  OPEN only because the tile is (release-01). Every other check that applies
-  passes at both levels.
-- The locked planned sizes (52,000 tile cells, 34,000 top cells) are twice
-  the requirements' estimates. They are listed, not changed.
-- The bump map is ours. The chip team must check it against the package, and
-  the top's IR drop must be analysed again on the real map.
+Both levels are signed off (release-02), and no item stands in
+``signoff/pending``. What the chip team must still confirm:
+
+- The bump map is ours. It must be checked against the package, and the top's
+  IR drop analysed again on the real map. On ours the top's VDD drop leaves
+  0.4 mV of its 12.6 mV share.
 - The SRAM views are typical only, so the figures listed under Estimates stand
-  until real views of every corner exist.
+  until views of every corner exist.
 - The TT corner is not timed flat, power is measured at TT only, and the
-  four-state reset check has not run on the final netlists (run checks-01).
+  four-state reset check runs on the RTL and the synthesized netlists, not on
+  the final ones.
 - A capture mode has no constraints of its own.
-- In release-01 the clone lay outside the project's usual folder, so sign-off
-  had no locked limits to compare. The lock check passes in CI.
+- The top's image pins face into the notch, which the abstract leaves free on
+  every layer. The chip's wiring to them runs in the notch.

@@ -498,9 +498,10 @@ leakage.
 Floorplan and clocking
 ======================
 
-The tile is hardened once and placed eight times. It routes on M1 to M5 with
-its supply pins on M5. The top routes signals on M1 to M7 and carries power on
-M8 and M9 down to the tiles' M5 pins. The tile's pins sit on one edge, and each
+The tile is hardened once and placed eight times. It routes signals on M2 to
+M5, over the M1 and M2 rails, with its supply pins on M5. The top routes
+signals on M2 to M7 and carries power on M8 and M9 down to the tiles' M5
+pins. The tile's pins sit on one edge, and each
 copy is oriented (mirrored as needed) so that this edge faces a channel that
 leads to the hub.
 
@@ -903,6 +904,9 @@ Power grid and IR drop
 - Static IR drop is at most 3% per rail, 18.9 mV at 0.63 V. Tile and top drops
   add, so the limit is shared as 1.0% (6.3 mV) in the tile and 2.0% (12.6 mV) at
   the top.
+- Sign-off states each drop as a share of the typical corner's 0.70 V, at which
+  it takes the power. The project's own check adds the two levels' drops in mV
+  and holds the sum and each share to these figures at 0.63 V.
 - The tile's grid is M1 and M2 rails under M5 straps, and the M5 straps
   (0.12 um wide at a 10.8 um pitch) are its supply pins.
 - The top's M8 and M9 straps cover the L but not the notch and reach the tiles'
@@ -928,7 +932,7 @@ table of runs is kept. Figures that rest on the SRAM views are estimates.
    * - clip period
      - 64 x (64 + H) + 40 = 5,160
      - 5,122 cycles
-     - bench-01 (``workload``, RTL simulation)
+     - bench-01, release-02 (``workload``, RTL simulation)
    * - H
      - 12 to 16
      - 16
@@ -939,8 +943,8 @@ table of runs is kept. Figures that rest on the SRAM views are estimates.
      - tile-01
    * - top size
      - about 17,000 cells (estimate)
-     - 19,362 cells
-     - top-01
+     - 19,362 cells (top-01), 19,306 in release-02
+     - top-01, release-02
    * - utilization
      - 58% tile, 54% top
      - 57.9% tile and 53.9% top entering placement
@@ -948,40 +952,41 @@ table of runs is kept. Figures that rest on the SRAM views are estimates.
    * - registers behind a gate
      - at least 90%
      - 99.5% tile, 95.7% top, 98.8% in all
-     - release-01
+     - release-02
    * - SLVT share
      - at most 28%
      - 9.1% tile, 8.8% top, 9.1% in all
-     - release-01
+     - release-02
    * - channels between tiles
      - at most 12 um
-     - 10.8 um
+     - 10.8 um, 10.776 um between T0 and T1 and between T2 and T3, whose x is
+       rounded down to the M5 tracks
      - top-02, floorplan check
    * - setup and hold, tile
      - 943 ps at SS, 5% derates, 30 ps setup and 8 ps hold uncertainty
      - setup +43.0 ps at SS, hold +8.2 ps at FF, sign-off's extraction
-     - tile-04, release-01
+     - release-02
    * - setup and hold, top
      - as the tile
      - setup +45.0 ps at SS, hold +9.2 ps at FF, sign-off's extraction
-     - release-01
+     - release-02
    * - flat timing across the levels
      - as the tile
      - setup +42.4 ps at SS, hold +8.2 ps at FF
-     - release-01
-   * - IR drop, sign-off
-     - 1.0% tile, 2.0% top
-     - tile 0.38%; top 4.77% (VDD) on the first grid, 1.46% (VDD) and 1.29%
-       (VSS) on the reworked grid
-     - tile-04, top-04, top-05
+     - release-02
+   * - IR drop, of 0.63 V
+     - 1.0% tile, 2.0% top, 3% in all
+     - tile 3.16 mV (0.50%), top 12.2 mV (1.94%, estimate), 15.4 mV (2.44%)
+       in all; the top read 4.77% of 0.70 V on its first grid (top-04)
+     - release-02
    * - idle power
      - at most 15% of full load
-     - 4.7% (3.27 of 69.87 mW at TT)
-     - release-01
+     - 4.7% (3.27 of 69.87 mW at TT), 4.9% from a random two-state start
+     - release-02
    * - partial-load power
      - at most 65% of full load
-     - 54.2% (37.90 of 69.87 mW at TT)
-     - release-01
+     - 54.2% (37.90 of 69.87 mW at TT), 54.3% from a random two-state start
+     - release-02
 
 
 Verification

@@ -1,8 +1,7 @@
 name,figure,value
-aln_tile,bench_clip_cycles,5122
-aln_tile,bench_lags_h,16
-aln_tile,bench_power_from_ns,7831
-aln_tile,bench_power_to_ns,22321
+aln_tile,bench_cycles,10338
+aln_tile,bench_power_from_ns,51
+aln_tile,bench_power_to_ns,9710
 aln_tile,cell_area_um2,2611.13
 aln_tile,core_area_um2,4293.29
 aln_tile,die_area_um2,4444.45
@@ -10,7 +9,7 @@ aln_tile,excepted_endpoints,0
 aln_tile,exceptions,1
 aln_tile,hold_slack_ns,0.008225
 aln_tile,period_ns,0.943
-aln_tile,power_mw,6.45531
+aln_tile,power_mw,7.72683
 aln_tile,setup_slack_ns,0.042961
 aln_tile,synth_cells,15160
 aln_tile,timed_endpoints,16988
@@ -28,7 +27,7 @@ aln_top,exceptions,11
 aln_top,hold_slack_ns,0.009247
 aln_top,max_delays_ns,0.943
 aln_top,period_ns,0.943
-aln_top,power_mw,107.759
+aln_top,power_mw,117.932
 aln_top,setup_slack_ns,0.044995
 aln_top,synth_cells,19306
 aln_top,timed_endpoints,31102
