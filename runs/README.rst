@@ -216,6 +216,15 @@ run reported them. Each run has a short record beside this file.
      - 
      - 
      - mutants 30 of 30, control 20 of 20; power 7.727 mW
+   * - release-02
+     - both
+     - make signoff from a clean clone of 975c0df with the record, then --release; SIGNOFF PASS at both levels
+     - +43.0 / +45.0
+     - 0
+     - +8.2 / +9.2 (FF)
+     - 0
+     - 0
+     - flat +42.4 ps, IR 15.4 mV (2.44% of 0.63 V) in all
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.

@@ -1,5 +1,5 @@
 bench-03: tile gates and read-out checked from the top's testbench (not kept)
-============================================================================
+=============================================================================
 
 This was the fourth attempt at the tile's control mutants, after tile-04,
 release-01 and bench-02. It caught every survivor, but sign-off's design check
