@@ -580,6 +580,30 @@ signoff:
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
+# RELEASE 1.1
+# The ECO's RTL and test changes are patches in eco/. They apply to a copy of the
+# sources under $(ECO_SOURCE), whose design descriptions the ECO's sign-off
+# configurations read, and the copy's generators write its test cases again. The
+# released sources stay as they are, so that make signoff still builds release 1.0.
+ECO := build/eco1
+ECO_SOURCE := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE_FILES := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py designs/*.json) design.json
+ECO_CASE_GENERATORS := model/gen_tile_cases.py
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE).stamp: FORCE
+	$(call write_stamp,$(ECO_SOURCE_FILES) $(ECO_PATCHES),$(ECO_CASE_GENERATORS))
+
+$(ECO_SOURCE)/design.json: $(ECO_SOURCE).stamp
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests
+	rsync -a rtl tb model designs design.json $(ECO_SOURCE)/
+	rsync -a tests/cases $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	cd $(ECO_SOURCE) && for generator in $(ECO_CASE_GENERATORS); do python3 $$generator > /dev/null || exit 1; done
+
 .PHONY: clean-aln_tile clean-aln_top
 clean-aln_tile:
 	rm -rf $(TILE)
