@@ -173,3 +173,66 @@ One observation came without a failing case. Had the product registers and the
 broadcast stages been gated by the tile enable alone, the idle ratio would sit
 near the 15% limit. The plan gates every register group by its own activity,
 and the ``idle`` run measures the ratio.
+
+
+Release 1.1
+===========
+
+Release 1.1 lets the clock gates stand still in a held core reset
+(*Dresden-ALN plan*, section Clock gating and power). The change was reviewed
+in one round, by a reader who had no part in it, against the requirements, the
+whole plan and the released design's documents and RTL. Every gate and every
+register without a reset was traced through a reset, at power-up, in
+mid-read-out, at a pending capture and with the tile's reset two cycles late.
+No serious fault was found, and the plan carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix in the plan
+     - covered by
+   * - E1
+     - The tile gate was missing from the gates that lose the reset term.
+       Nothing behind it has a reset, because the tile's 16 control registers
+       run on the ungated clock. Kept open, it clocks the 132 other gates of
+       each tile in every reset cycle, and an RTL patch and an ECO script that
+       read the list differently fail equivalence.
+     - minor
+     - All 133 tile gates lose the term. The plan no longer says that the
+       control registers take their reset through the tile gate.
+     - equivalence and RTL checks of the ECO'd tile (``aln_tile-eco1``)
+       against the patched RTL, and the held-reset power run with every tile
+       gate closed
+   * - E2
+     - The rasterizer's clear writes both coverage SRAMs in every cycle of a
+       held reset (``clearing`` is set in reset and
+       ``cov_wr_en = stage3_valid | clearing``). Two macros at full access
+       take about 5 mW at the plan's 2.5 mW each, an estimate, which is more
+       than the standard-cell idle power of release-02. The standard-cell
+       target does not see it.
+     - minor
+     - The clear writes only once the reset has ended, and the clear after
+       the reset is unchanged. The SRAMs' power in a held reset is reported.
+     - ``core_reset``, ``realign`` and ``reset_ahead``, with ``rect_ready``
+       held low through the clear and, in ``core_reset``, an access in the
+       first cycle after the reset. The held-reset run counts the SRAM
+       accesses.
+   * - E3
+     - The top testbench already has twelve runs, the most that sign-off
+       takes, so a held-reset run cannot join its list.
+     - minor
+     - The held-reset run belongs to the project's power check.
+     - the power check, which runs it on the final netlists and requires
+       ``BENCH PASS``
+   * - E4
+     - In four states the SRAM models' unknown read data, which release 1.0
+       loads in every reset cycle, keeps most of the datapath unknown, so the
+       figure before the change would count too few toggles.
+     - minor
+     - Release 1.0's held-reset figure is taken from the random two-state
+       start and recorded, not judged.
+     - the measurement run on release 1.0, a record only

@@ -288,6 +288,11 @@ Offsets, with s0 the peak score and s(-1), s(+1) its neighbours on one axis:
 
 ``res_valid`` stays high and ``res_data`` stable until the result is taken.
 
+``res_data`` comes from a register without a reset, which loads only a result.
+While ``res_valid`` is low it holds the last result loaded, and after power-up
+it is not specified until the first result. What it shows in and after a core
+reset is given under Resets.
+
 
 Configuration ring
 ==================
@@ -352,7 +357,8 @@ Resets
 
 The two resets are independent. Each is asynchronous at the pin and used
 synchronously inside, so a domain is in reset from the first rising edge of its
-clock after the pin falls. Outputs take their reset values on that edge, and a
+clock after the pin falls, the first reset edge. The cycle that ends on it is
+the first reset cycle. Outputs take their reset values on that edge, and a
 transfer that completes on it is lost with the rest of the traffic in flight.
 The reset is released inside the block on the second rising edge after the pin
 rises. The first clock after reset is the next rising edge, normally the third
@@ -360,8 +366,6 @@ after the pin rises, or one later when the pin rises close to an edge.
 
 Core reset alone (``core_rst_n`` low, ring running):
 
-- ``rect_ready``, ``img_ready`` and ``res_valid`` are low while the reset is
-  asserted.
 - Every clip in flight ends. Results not yet taken are lost, including one that
   is being offered. No result is offered for a clip that was in flight.
 - The sequence number of the next result is 0.
@@ -378,6 +382,56 @@ Core reset alone (``core_rst_n`` low, ring running):
   reset, copied from the ring's holding register, so the core takes whatever
   the ring holds. The ring, ``cfg_out`` and a shift in progress are not
   affected.
+- A tile's shadow chain holds through the reset (see Tile ports). The unload
+  is reset with the core and reads a chain only after a capture, so no result
+  changes.
+
+In a core reset and after it the outputs show the following in every cycle,
+whether a valid is high or not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - output
+     - in reset
+     - after reset
+   * - ``rect_ready``
+     - low from the first reset edge
+     - low through the coverage clear, rises after the 256th clock after
+       reset, then as under Rectangle stream
+   * - ``img_ready``
+     - low from the first reset edge
+     - rises after the first clock after reset, then as under Image stream
+   * - ``res_valid``
+     - low from the first reset edge
+     - low until the first result after the reset
+   * - ``res_data``
+     - holds, but loads on the first reset edge a result that was waiting in
+       the peak fit, where ``res_valid`` is low or ``res_ready`` high in the
+       first reset cycle
+     - holds what it held at the end of the first reset cycle until the
+       first result after the reset, which it shows with ``res_valid``
+   * - ``cfg_out``
+     - not affected by a core reset
+     - not affected by a core reset
+   * - ``scan_out``
+     - not specified in ``func``
+     - not specified in ``func``
+
+While ``res_valid`` is low after a reset of any length, ``res_data`` therefore
+shows the last result loaded before the reset, or one that was waiting and
+loaded on the first reset edge. That result is not offered.
+
+Release 1.0 differs only in ``res_data``. Its register loaded in every reset
+cycle. From the second reset edge on it showed sequence number 0 (the
+sequence counter is reset) and both edge flags clear. Score, dx and dy came
+through the unload's and the peak fit's registers, which loaded in reset as
+well, and read 0 from the eighth reset edge on. A shorter reset left other
+values in them. qx came from the score buffer's read register, which took the
+macro's output without an access, so qx was not specified. qy kept the last y
+offset. After the reset the word held what the last reset edge had loaded,
+until the first result.
 
 Ring reset alone (``ring_rst_n`` low, core running):
 
@@ -425,7 +479,9 @@ Requests that meet
        the reset, with sequence number 0.
    * - core reset while a result is offered
      - The result is lost and ``res_valid`` falls on the first ``core_clk``
-       edge after ``core_rst_n`` falls.
+       edge after ``core_rst_n`` falls. ``res_data`` keeps the lost result
+       until the first result after the reset, unless a result waiting behind
+       it loads on the first reset edge (see Resets).
    * - ring reset with ``cfg_load`` high on its first clock
      - The toggle flips once. The holding register takes the shift register,
        which holds the defaults, and the core takes the defaults.
@@ -571,15 +627,33 @@ Read-out:
 
 Core reset:
 
-- In each cycle in which ``core_rst_n`` is low, the chain shifts at the end of
-  the cycle as with ``sc_shift``, and 0 enters at its tail. In the first reset
-  cycle a capture still pending from before the reset (cycle f + 5 of a last
-  slot) takes the accumulators instead.
-- After a reset of R cycles without such a capture, position k holds what
-  position k + R held before it, and 0 where k + R is 2H or more. A reset of
-  2H cycles or more leaves every position at 0. A reset in mid-read-out
-  therefore moves the remaining scores toward the head, and ``sc_score`` shows
-  them until the next capture or shift.
-- ``sc_shift`` is registered with a reset, so a shift on the pin in the last
-  reset cycle is lost. The control registers are 0 after the reset, and no
-  capture follows from a slot that began before it.
+- The shadow chain does not shift in reset. In the first reset cycle, the
+  first in which ``core_rst_n`` is low at the tile, it still captures or shifts
+  where that was decided before the reset, as the table below gives. From the
+  second reset cycle on it holds.
+- After a reset of any length ``sc_score`` therefore shows what position 0 held
+  after the first reset cycle, and the other positions keep their scores,
+  until the next capture or shift. A read-out broken by a reset goes on from
+  that position when ``sc_shift`` returns.
+- ``sc_shift`` is registered with a reset, so a shift on the pin in any reset
+  cycle is lost. The control registers are 0 after the reset, and no capture
+  follows from a slot that began before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - before the reset
+     - chain at the end of the first reset cycle
+   * - capture pending (the first reset cycle is cycle f + 5 of a last slot)
+     - takes the accumulators
+   * - otherwise ``sc_shift`` high on the pin in the cycle before the reset
+     - shifts once toward ``sc_score``, 0 enters at its tail
+   * - neither
+     - holds
+
+Release 1.0 shifted the chain at the end of every reset cycle as with
+``sc_shift``, with 0 entering at its tail, after a capture still pending in the
+first reset cycle. After a reset of R cycles without such a capture, position k
+held what position k + R held before it, and 0 where k + R was 2H or more. A
+reset of 2H cycles or more left every position at 0.

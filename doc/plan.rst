@@ -450,17 +450,22 @@ Resets:
 - Functional registers use the synchronized reset synchronously, because the
   ASAP7 scan flops have no asynchronous reset. Datapath registers have no
   reset. Only the reset synchronizers use an asynchronous reset.
-- Inside the tile the reset goes from the pin straight to the 133 clock-gate
-  enables and the control registers, and the tile leaves the top 470 ps for it.
-  One net from the synchronizer to eight tiles across the die cannot meet that,
-  so each tile gets its own chain of two reset registers, one beside each of
-  its broadcast stages. The feeder and the unload take the synchronized reset
-  directly, as the other top units do.
-- Every tile therefore leaves reset two cycles after the top. The
+- Inside the tile the reset goes from the pin straight to the 16 control
+  registers, and the tile leaves the top 470 ps for it. In release 1.0 it also
+  went to the enables of the 133 clock gates. One net from the synchronizer to
+  eight tiles across the die cannot meet that budget, so each tile gets its own
+  chain of two reset registers, one beside each of its broadcast stages. The
+  feeder and the unload take the synchronized reset directly, as the other top
+  units do.
+- Every tile therefore enters and leaves reset two cycles after the top. The
   rasterizer's 256-cycle clear follows every core reset, and no clip can reach
-  a tile in those cycles.
-- The synchronized reset forces every clock gate open, so that every register
-  behind a gate sees it.
+  a tile in those cycles. The clear writes the coverage SRAMs only once the
+  reset has ended.
+- The synchronized reset opens only the clock gates whose registers have a
+  synchronous reset, five at the top and none in the tile, so that those
+  registers see it. Every other gate opens on its enable alone, and the reset
+  closes those enables from the second reset cycle on (Clock gating and power,
+  Gates in reset). In release 1.0 the reset forced every clock gate open.
 - What each reset alone does at the ports is specified in *Dresden-ALN
   interface*, section Resets.
 
@@ -734,7 +739,8 @@ register and the tile's pin.
      - inside the tile
    * - ``bc_`` inputs, ``core_rst_n``
      - 470 ps
-     - 443 ps to the edge registers, or to the gate enables for the reset
+     - 443 ps to the edge and control registers (in release 1.0 also to the
+       gate enables)
    * - ``sc_shift`` in, ``sc_score`` out
      - 600 ps
      - 313 ps, a register at the edge in each direction
@@ -848,27 +854,428 @@ the clock edge at its end.
 
 Slots count only where ``bc_enable`` is high, so a gate of an idle or disabled
 tile stays closed and its clock stands still. Every lag of a tile opens its
-gates in the same cycles.
+gates in the same cycles. Every gate is also open while ``scan_en`` is high.
 
-Besides, every gate of a tile is open in each cycle in which ``core_rst_n`` is
-low at the tile, and while ``scan_en`` is high. The synchronous reset reaches
-the tile's control registers through the tile gate this way, and the control
-registers are reset to 0, so that no gate opens in the first cycle after the
-reset unless a new slot or ``sc_shift`` opens it. The registers without a
-reset load in every reset cycle as in a slot:
+Gates in reset
+--------------
 
-- The edge registers take ``bc_pixel`` and ``bc_operand``, and both shift
-  registers shift in the edge pixels.
-- The operand registers take the edge operand and their shift register stage,
-  and the product registers take the product of the operands.
-- Each accumulator adds its product, or takes it where ``accumulate_first`` is
-  still set from before the reset.
-- The shadow chain shifts toward ``sc_score`` with 0 entering at its tail. In
-  the first reset cycle a capture still set from before the reset takes the
-  accumulators instead.
+In release 1.1 a gate opens in reset only where a register behind it has a
+synchronous reset, so that the reset reaches that register. The clock-gate
+wrapper takes this as its parameter ``OPEN_IN_RESET``. Five of the top's 93
+gates from the RTL set it: the configuration's pending gate, the image
+writer's position gate, the rasterizer's clear gate and the ring's two gates,
+which open in the ring reset. The other 88 gates of the top and all 133 gates
+of the tile open on their enable alone, because no register behind them has a
+reset. The tile gate has no register behind it at all. The tile's 16 control
+registers run on the ungated clock, and the tile gate drives only the clocks
+of the tile's other 132 gates.
 
-The values that these registers hold after a reset are therefore defined by
-the inputs during the reset, and only the shadow chain's reach the ports.
+The enable of each of these gates is low while the control registers that it
+comes from hold their reset values. In the first reset cycle an enable still
+holds what was decided before the reset, so a load, capture or shift that was
+due in that cycle still happens at its end. The control registers take their
+reset on the same edge. From the second reset cycle on these gates stay
+closed, and the first slot, read-out or unit activity after the reset opens
+them again. Reset cycles count as each unit sees the reset, which reaches the
+second broadcast stage one cycle and the tiles two cycles after the rest of
+the top. A held reset therefore clocks only the ungated registers, the
+registers behind the five gates above and those behind the gates that
+synthesis infers for registers with a reset.
+
+No counter or timer was added to close the gates. A counter of reset cycles
+would start from an unknown state at power-up, and it could close the gates
+before the control registers had taken their reset. The enables close the
+gates one cycle into the reset without one.
+
+A register without a reset keeps its value through a reset, from the end of
+the first reset cycle until its gate next opens. Of these registers only two
+groups reach functional ports: the tile's shadow chain at ``sc_score`` and the
+top's result register at ``res_data``. What they show is specified in
+*Dresden-ALN interface*, sections Resets and Tile ports. The unload is
+reset with the core and reads a shadow chain only after a capture, so no
+result changes.
+
+The rasterizer's clear writes both coverage SRAMs. Its ``clearing`` flag is
+set in reset and the clear's write enable follows it, so the clear alone would
+write both macros in every reset cycle. The top therefore blocks every read
+and write of the coverage pair while the rasterizer clears in reset. The
+signal ``cov_access = core_rst_sync | ~rast_clear`` qualifies both enables of
+both macros, and the clear writes only once the reset has ended. The clear
+after the reset, the rise of ``rect_ready`` after its 256 cycles and the first
+rectangle accepted are unchanged. An access of the pair that was decided
+before the reset still takes place in the first reset cycle, unless the clear
+was already running then.
+
+Release 1.0 differs as follows:
+
+- Every gate opened in each reset cycle (``enable | ~rst_n``), so every gated
+  register was clocked in every cycle of a held reset.
+- The registers without a reset loaded in every reset cycle, in the tile as in
+  a slot. The edge registers took ``bc_pixel`` and ``bc_operand``, the shift
+  registers shifted, the operand and product registers loaded, each
+  accumulator added its product and the shadow chain shifted toward
+  ``sc_score`` with 0 entering at its tail. A capture pending from before the
+  reset took the accumulators in the first reset cycle.
+- The clear wrote word 0 of both coverage SRAMs in every reset cycle after the
+  first.
+
+The table lists every gate of the RTL at both levels, with the registers
+that it clocks. Instances are named from ``aln_tile`` for the tile and from
+``aln_top`` for the top, and a range in brackets counts one gate per index.
+The gates that synthesis infers at the top (60 in top-01) take their enables
+from the load conditions of their own registers, and the change leaves them
+as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 6 28 6 6
+
+   * - module
+     - instance
+     - gates
+     - registers behind the gate (bits)
+     - reset
+     - open in reset
+   * - ``aln_tile``
+     - ``u_tile_gate``
+     - 1
+     - none, it clocks the 132 gates below
+     - no
+     - no
+   * - ``aln_tile``
+     - ``u_edge_pixel_gate``
+     - 1
+     - ``pixel_edge`` (16)
+     - no
+     - no
+   * - ``aln_tile``
+     - ``u_edge_operand_gate``
+     - 1
+     - ``operand_edge`` (9)
+     - no
+     - no
+   * - ``aln_tile``
+     - ``g_row[0..1].u_shift_gate``
+     - 2
+     - ``image_shift`` (8H = 128)
+     - no
+     - no
+   * - ``aln_lag``
+     - ``g_row[0..1].g_lag[0..15].u_lag.u_operand_gate``
+     - 32
+     - ``template_operand``, ``pixel_operand`` (17)
+     - no
+     - no
+   * - ``aln_lag``
+     - ``g_row[0..1].g_lag[0..15].u_lag.u_product_gate``
+     - 32
+     - ``product`` (17)
+     - no
+     - no
+   * - ``aln_lag``
+     - ``g_row[0..1].g_lag[0..15].u_lag.u_accumulator_gate``
+     - 32
+     - ``accumulator`` (30)
+     - no
+     - no
+   * - ``aln_lag``
+     - ``g_row[0..1].g_lag[0..15].u_lag.u_shadow_gate``
+     - 32
+     - ``shadow_out``, one chain position (30)
+     - no
+     - no
+   * - ``aln_ring``
+     - ``u_ring.u_shift_gate``
+     - 1
+     - ``shift`` (56)
+     - yes
+     - yes
+   * - ``aln_ring``
+     - ``u_ring.u_holding_gate``
+     - 1
+     - ``holding`` (56)
+     - yes
+     - yes
+   * - ``aln_config``
+     - ``u_config.u_pending_gate``
+     - 1
+     - ``pending`` (56)
+     - yes
+     - yes
+   * - ``aln_rasterizer``
+     - ``u_rasterizer.u_gate_clear``
+     - 1
+     - ``clear_addr`` (8)
+     - yes
+     - yes
+   * - ``aln_rasterizer``
+     - ``u_rasterizer.u_gate_entry0``, ``u_gate_entry1``
+     - 2
+     - ``entry0``, ``entry1`` (61 each)
+     - no
+     - no
+   * - ``aln_rasterizer``
+     - ``u_rasterizer.u_gate_config``
+     - 1
+     - ``cov_wr_side`` (56)
+     - no
+     - no
+   * - ``aln_rasterizer``
+     - ``u_rasterizer.u_gate_decoded``
+     - 1
+     - ``decoded_x_first``, ``decoded_x_final``, ``decoded_y_first``,
+       ``decoded_y_final`` (40)
+     - no
+     - no
+   * - ``aln_rasterizer``
+     - ``u_rasterizer.u_gate_bounds``
+     - 1
+     - ``x_first``, ``x_final``, ``y_first``, ``y_final`` (40)
+     - no
+     - no
+   * - ``aln_rasterizer``
+     - ``u_rasterizer.u_gate_position``
+     - 1
+     - ``column``, ``group`` (8)
+     - no
+     - no
+   * - ``aln_rasterizer``
+     - ``u_rasterizer.u_gate_last``
+     - 1
+     - ``last_addr`` (8)
+     - no
+     - no
+   * - ``aln_rasterizer``
+     - ``u_rasterizer.u_gate_stage1``
+     - 1
+     - ``stage1_addr``, ``stage1_forward``, ``stage1_x``, ``stage1_y`` (94)
+     - no
+     - no
+   * - ``aln_rasterizer``
+     - ``u_rasterizer.u_gate_stage2``
+     - 1
+     - ``stage2_addr``, ``stage2_forward``, ``stage2_add`` (153)
+     - no
+     - no
+   * - ``aln_rasterizer``
+     - ``u_rasterizer.u_gate_stage3``
+     - 1
+     - ``stage3_addr``, ``stage3_sum`` (136)
+     - no
+     - no
+   * - ``aln_blur``
+     - ``u_blur.u_gate_config``
+     - 1
+     - ``coef0`` to ``coef3`` (48)
+     - no
+     - no
+   * - ``aln_blur``
+     - ``u_blur.u_gate_index``
+     - 1
+     - ``read_index``, ``centre_index``, ``write_addr`` (26)
+     - no
+     - no
+   * - ``aln_blur``
+     - ``u_blur.u_gate_window``
+     - 1
+     - ``window`` (896)
+     - no
+     - no
+   * - ``aln_blur``
+     - ``u_blur.u_gate_operand``
+     - 1
+     - ``centre_operand``, ``pair_operand`` (140)
+     - no
+     - no
+   * - ``aln_blur``
+     - ``u_blur.u_gate_product``
+     - 1
+     - ``centre_product``, ``pair_product`` (332)
+     - no
+     - no
+   * - ``aln_blur``
+     - ``u_blur.u_gate_sum``
+     - 1
+     - ``tap_sum`` (92)
+     - no
+     - no
+   * - ``aln_blur``
+     - ``u_blur.u_gate_word``
+     - 1
+     - ``blurred_word`` (128)
+     - no
+     - no
+   * - ``aln_blur``
+     - ``u_blur.u_gate_mean``
+     - 1
+     - ``mean_sum`` (20)
+     - no
+     - no
+   * - ``aln_image_writer``
+     - ``u_image_writer.u_port_gate``
+     - 1
+     - ``wr_data``, ``beat_last`` (129)
+     - no
+     - no
+   * - ``aln_image_writer``
+     - ``u_image_writer.u_position_gate``
+     - 1
+     - ``column``, ``group``, ``resync`` (11)
+     - yes
+     - yes
+   * - ``aln_feeder``
+     - ``u_feeder.u_read_gate``
+     - 1
+     - ``tmpl_addr``, ``image_even_addr``, ``image_odd_addr``,
+       ``read_offset``, ``read_odd`` (29)
+     - no
+     - no
+   * - ``aln_feeder``
+     - ``u_feeder.u_wait_gate``
+     - 1
+     - ``wait_offset``, ``wait_odd`` (5)
+     - no
+     - no
+   * - ``aln_feeder``
+     - ``u_feeder.u_select_gate``
+     - 1
+     - ``select_offset``, ``select_odd`` (5)
+     - no
+     - no
+   * - ``aln_feeder``
+     - ``u_feeder.u_mean_gate``
+     - 1
+     - ``mean_clip`` (8)
+     - no
+     - no
+   * - ``aln_feeder``
+     - ``u_feeder.u_image_quarter_gate``
+     - 1
+     - ``image_quarter``, ``row_offset`` (154)
+     - no
+     - no
+   * - ``aln_feeder``
+     - ``u_feeder.u_tmpl_quarter_gate``
+     - 1
+     - ``tmpl_quarter`` (32)
+     - no
+     - no
+   * - ``aln_feeder``
+     - ``u_feeder.g_tile[0..7].u_pixel_gate``
+     - 8
+     - ``pixel`` (16)
+     - no
+     - no
+   * - ``aln_feeder``
+     - ``u_feeder.u_operand_gate``
+     - 1
+     - ``bc_operand`` (9)
+     - no
+     - no
+   * - ``aln_broadcast_stage``
+     - ``g_lane[0..7].u_bc0.u_pixel_gate``, ``g_lane[0..7].u_bc1.u_pixel_gate``
+     - 16
+     - ``pixel_out`` (16)
+     - no
+     - no
+   * - ``aln_broadcast_stage``
+     - ``g_lane[0..7].u_bc0.u_operand_gate``,
+       ``g_lane[0..7].u_bc1.u_operand_gate``
+     - 16
+     - ``operand_out`` (9)
+     - no
+     - no
+   * - ``aln_sram``
+     - ``u_capture_gate`` of ``u_cov_a``, ``u_cov_b``, ``u_tmpl_a``,
+       ``u_tmpl_b``, ``u_img_even_a``, ``u_img_even_b``, ``u_img_odd_a``,
+       ``u_img_odd_b``
+     - 8
+     - ``rd_data`` (128)
+     - no
+     - no
+   * - ``aln_sram``
+     - ``u_score.u_capture_gate``
+     - 1
+     - ``rd_data`` (32)
+     - no
+     - no
+   * - ``aln_unload``
+     - ``u_unload.u_shift_gate``
+     - 1
+     - ``shift_addr`` (8)
+     - no
+     - no
+   * - ``aln_unload``
+     - ``u_unload.u_select_gate``
+     - 1
+     - ``select_tile``, ``select_addr`` (16)
+     - no
+     - no
+   * - ``aln_unload``
+     - ``u_unload.u_write_gate``
+     - 1
+     - ``write_score``, ``write_addr`` (38)
+     - no
+     - no
+   * - ``aln_unload``
+     - ``u_unload.u_candidate_gate``
+     - 1
+     - ``candidate_score``, ``candidate_addr`` (38)
+     - no
+     - no
+   * - ``aln_unload``
+     - ``u_unload.u_best_a_gate``, ``u_unload.u_best_b_gate``
+     - 2
+     - ``best_a_score`` and ``best_a_addr``, ``best_b_score`` and
+       ``best_b_addr`` (38 each)
+     - no
+     - no
+   * - ``aln_peak_fit``
+     - ``u_unload.u_peak_fit.u_peak_gate``
+     - 1
+     - ``centre``, ``dy``, ``dx`` (38)
+     - no
+     - no
+   * - ``aln_peak_fit``
+     - ``u_unload.u_peak_fit.u_neighbour_gate``
+     - 1
+     - ``neighbour`` (120)
+     - no
+     - no
+   * - ``aln_peak_fit``
+     - ``u_unload.u_peak_fit.u_difference_gate``
+     - 1
+     - ``difference``, ``curvature`` (63)
+     - no
+     - no
+   * - ``aln_peak_fit``
+     - ``u_unload.u_peak_fit.u_magnitude_gate``
+     - 1
+     - ``difference_size``, ``curvature_size``, ``negate``, ``zero`` (63)
+     - no
+     - no
+   * - ``aln_divider``
+     - ``u_unload.u_peak_fit.u_divider.u_data_gate``
+     - 1
+     - ``remainder``, ``low_bits``, ``divisor``, ``trial``, ``quotient`` (114)
+     - no
+     - no
+   * - ``aln_peak_fit``
+     - ``u_unload.u_peak_fit.u_offset_gate``
+     - 1
+     - ``offset_x``, ``offset_y`` (18)
+     - no
+     - no
+   * - ``aln_peak_fit``
+     - ``u_unload.u_peak_fit.u_result_gate``
+     - 1
+     - ``res_data`` (64)
+     - no
+     - no
+
+The tile has 133 gates, none of them open in reset. The top's RTL has 93, of
+which 5 open in reset and 88 on their enable alone. Bit counts are per gate,
+at H = 16.
 
 Operand isolation
 -----------------
@@ -878,8 +1285,10 @@ they load only at the end of cycle f + 2 of a compute slot of an enabled tile,
 as the table above gives. The multipliers therefore hold in each row's H fill
 cycles (1,024 of 5,160 cycles, 20%) and in disabled tiles, where the shift
 registers, products and accumulators hold as well. In a core reset they load
-in every cycle, like the tile's other registers, and the first compute slot
-after the reset overwrites them.
+at most once, at the end of the first reset cycle where that cycle is cycle
+f + 2 of a compute slot. They then hold, and the first compute slot after the
+reset overwrites them. In release 1.0 they loaded in every reset cycle, like
+the tile's other registers.
 
 Power targets
 -------------
@@ -895,6 +1304,12 @@ Standard-cell power is measured from testbench activity on the final netlists.
   target needs f >= 0.35 / 0.45 = 0.78. The tiles hold 121,000 of the 140,600
   cells of the first syntheses (86%) and their multipliers switch in 79% of
   the cycles. We expect f above that.
+- Held reset (core reset held with ``core_clk`` running, after the first reset
+  cycles): at most 15% of full load, at TT. The SRAMs' power in a held reset
+  is reported beside it. Release 1.0's figure is taken from the random
+  two-state start and recorded, not judged, because in four states the SRAM
+  models' unknown read data, loaded in every reset cycle, keeps most of the
+  datapath unknown.
 - Full load is the sustained workload run. The measured ratios are recorded in
   runs/.
 
