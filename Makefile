@@ -604,6 +604,157 @@ $(ECO_SOURCE)/design.json: $(ECO_SOURCE).stamp
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
 	cd $(ECO_SOURCE) && for generator in $(ECO_CASE_GENERATORS); do python3 $$generator > /dev/null || exit 1; done
 
+# ECO REFERENCE
+# The copy's RTL, synthesized once per level as the reference for equivalence.
+ECO_TILE := $(ECO)/aln_tile
+ECO_TOP := $(ECO)/aln_top
+ECO_TILE_NETLIST := $(ECO_TILE)/synth/aln_tile.v
+ECO_TOP_NETLIST := $(ECO_TOP)/synth/aln_top.v
+ECO_TILE_RTL := $(addprefix $(ECO_SOURCE)/,$(TILE_RTL))
+ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_TILE_NETLIST) $(ECO_TOP_NETLIST)
+
+$(ECO_TILE)/synth.stamp: $(ECO_SOURCE)/design.json FORCE
+	$(call write_stamp,$(ECO_TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(TILE_SYNTH_SETTINGS))
+
+$(ECO_TILE_NETLIST): export SYNTH_TOP := aln_tile
+$(ECO_TILE_NETLIST): export SYNTH_OUT := $(ECO_TILE)/synth
+$(ECO_TILE_NETLIST): export SYNTH_FILES = $(ECO_TILE_RTL)
+$(ECO_TILE_NETLIST): export SYNTH_SDC := $(TILE_SDC)
+$(ECO_TILE_NETLIST): export SYNTH_BLACKBOXES :=
+$(ECO_TILE_NETLIST): export SYNTH_PARAMETERS := $(TILE_PARAMETERS)
+$(ECO_TILE_NETLIST): export SYNTH_RESETS := core_rst_n
+$(ECO_TILE_NETLIST): export LIB_FILES := $(LIB_FILES_SLOW)
+$(ECO_TILE_NETLIST): export MACRO_LIB_FILES :=
+$(ECO_TILE_NETLIST): export THREADS := $(THREADS)
+$(ECO_TILE_NETLIST): $(ECO_TILE)/synth.stamp
+	@mkdir -p $(@D)
+	$(call run_synth,$(@D)/synth.log)
+
+$(ECO_TOP)/synth.stamp: $(ECO_SOURCE)/design.json FORCE
+	$(call write_stamp,$(ECO_TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(TOP_SYNTH_SETTINGS))
+
+$(ECO_TOP_NETLIST): export SYNTH_TOP := aln_top
+$(ECO_TOP_NETLIST): export SYNTH_OUT := $(ECO_TOP)/synth
+$(ECO_TOP_NETLIST): export SYNTH_FILES = $(ECO_TOP_RTL)
+$(ECO_TOP_NETLIST): export SYNTH_SDC := $(TOP_SDC)
+$(ECO_TOP_NETLIST): export SYNTH_BLACKBOXES := aln_tile
+$(ECO_TOP_NETLIST): export SYNTH_PARAMETERS := $(TOP_PARAMETERS)
+$(ECO_TOP_NETLIST): export SYNTH_RESETS := core_rst_n ring_rst_n
+$(ECO_TOP_NETLIST): export LIB_FILES := $(LIB_FILES_SLOW)
+$(ECO_TOP_NETLIST): export MACRO_LIB_FILES := $(MACRO_LIB_FILES_ALL)
+$(ECO_TOP_NETLIST): export THREADS := $(THREADS)
+$(ECO_TOP_NETLIST): $(ECO_TOP)/synth.stamp
+	@mkdir -p $(@D)
+	$(call run_synth,$(@D)/synth.log)
+
+# TILE ECO
+# The released routed tile with the reset inputs of its gates' enable logic
+# tied, routed again where pins changed; it takes the routed stage's place in
+# the ECO's build folder, whose ECO and final stages then run the released
+# scripts.
+$(ECO_TILE)/%: export TILE_BUILD := $(ECO_TILE)
+$(ECO_TILE)/%: export ECO_START := $(TILE)
+$(ECO_TILE)/%: export CORNERS := slow fast
+$(ECO_TILE)/%: export MACRO_LEF_FILES :=
+$(ECO_TILE)/%: export MACRO_LIB_FILES :=
+ECO_GATING_FLOW := flow/common/eco/reset_gating.tcl flow/common/eco/reset_change.tcl
+
+.PHONY: eco-aln_tile
+eco-aln_tile: $(ECO_TILE)/aln_tile.gds $(ECO_TILE)/aln_tile.lef \
+	$(foreach corner,$(TILE_CORNERS),$(ECO_TILE)/aln_tile_$(corner).lib) $(ECO_TILE_NETLIST)
+
+$(ECO_TILE)/5_route.stamp: $(TILE)/6_final.odb FORCE
+	$(call write_stamp,$(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/eco_reset_gating.tcl $(ECO_GATING_FLOW))
+$(ECO_TILE)/5_route.odb: $(ECO_TILE)/5_route.stamp
+	$(call run_pnr,flow/aln_tile/eco_reset_gating.tcl,$(ECO_TILE)/eco_reset_gating.log)
+	@grep -h "^eco_reset_gating:" $(ECO_TILE)/eco_reset_gating.log
+
+$(ECO_TILE)/5_route.spef: $(ECO_TILE)/5_route.odb
+
+$(ECO_TILE)/5_eco.stamp: $(ECO_TILE)/5_route.odb FORCE
+	$(call write_stamp,$(ECO_TILE)/5_route.odb $(ECO_TILE)/5_route.spef $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/eco.tcl flow/common/eco/repair.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS))
+$(ECO_TILE)/5_eco.odb: $(ECO_TILE)/5_eco.stamp
+	$(call run_pnr,flow/aln_tile/eco.tcl,$(ECO_TILE)/5_eco.log)
+	@grep -h "^5_eco:" $(ECO_TILE)/5_eco.log
+
+$(ECO_TILE)/6_final.stamp: $(ECO_TILE)/5_eco.odb FORCE
+	$(call write_stamp,$(ECO_TILE)/5_eco.odb $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/final.tcl)
+$(ECO_TILE)/6_final.odb: $(ECO_TILE)/6_final.stamp
+	$(call run_pnr,flow/aln_tile/final.tcl,$(ECO_TILE)/6_final.log)
+	@grep -h "^6_final:" $(ECO_TILE)/6_final.log
+
+$(ECO_TILE)/6_final.def $(ECO_TILE)/6_final.spef $(ECO_TILE)/6_final.v: $(ECO_TILE)/6_final.odb
+
+$(ECO_TILE)/aln_tile.gds: $(ECO_TILE)/6_final.odb flow/common/gds.py
+	python3 flow/common/gds.py --def $(ECO_TILE)/6_final.def --out $@ --top aln_tile \
+		--lef $(TECH_LEF) $(SC_LEF_FILES) \
+		--gds $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) \
+		> $(ECO_TILE)/gds.log 2>&1 || { tail -5 $(ECO_TILE)/gds.log; exit 1; }
+	@tail -1 $(ECO_TILE)/gds.log
+
+$(ECO_TILE)/aln_tile.lef: $(ECO_TILE)/6_final.odb flow/aln_tile/abstract.tcl
+	$(call run_pnr,flow/aln_tile/abstract.tcl,$(ECO_TILE)/abstract.log)
+
+$(ECO_TILE)/views.sdc: $(TILE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO_TILE)/aln_tile_%.lib: export CORNERS = $*
+$(ECO_TILE)/aln_tile_%.lib: export VIEW_SDC = $(ECO_TILE)/views.sdc
+$(ECO_TILE)/aln_tile_%.lib: $(ECO_TILE)/6_final.odb $(ECO_TILE)/6_final.spef $(ECO_TILE)/views.sdc flow/aln_tile/views.tcl
+	$(call run_pnr,flow/aln_tile/views.tcl,$(ECO_TILE)/views_$*.log)
+
+# TOP ECO
+# The released routed top with the same retie and the coverage pair's access
+# gates, timed with the changed tile's views; its ECO and final stages run the
+# released scripts, and its GDS takes the changed tile's.
+ECO_TILE_VIEWS := $(foreach corner,slow fast typical,$(ECO_TILE)/aln_tile_$(corner).lib)
+$(ECO_TOP)/%: export TOP_BUILD := $(ECO_TOP)
+$(ECO_TOP)/%: export ECO_START := $(TOP)
+$(ECO_TOP)/%: export CORNERS := slow fast
+$(ECO_TOP)/%: export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(ECO_TILE)/aln_tile.lef
+$(ECO_TOP)/%: export MACRO_LIB_FILES := $(MACRO_LIB_FILES_ALL)
+$(ECO_TOP)/%: export TILE_LIB_SLOW := $(ECO_TILE)/aln_tile_slow.lib
+$(ECO_TOP)/%: export TILE_LIB_FAST := $(ECO_TILE)/aln_tile_fast.lib
+$(ECO_TOP)/%: export TILE_LIB_TYPICAL := $(ECO_TILE)/aln_tile_typical.lib
+
+.PHONY: eco eco-aln_top
+eco: eco-aln_tile eco-aln_top
+eco-aln_top: $(ECO_TOP)/aln_top.gds $(ECO_TOP_NETLIST)
+
+$(ECO_TOP)/5_route.stamp: $(TOP)/6_final.odb $(ECO_TILE_VIEWS) FORCE
+	$(call write_stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef $(ECO_TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/eco_reset_gating.tcl $(ECO_GATING_FLOW))
+$(ECO_TOP)/5_route.odb: $(ECO_TOP)/5_route.stamp
+	$(call run_pnr,flow/aln_top/eco_reset_gating.tcl,$(ECO_TOP)/eco_reset_gating.log)
+	@grep -h "^eco_reset_gating:" $(ECO_TOP)/eco_reset_gating.log
+
+$(ECO_TOP)/5_route.spef: $(ECO_TOP)/5_route.odb
+
+$(ECO_TOP)/5_eco.stamp: $(ECO_TOP)/5_route.odb FORCE
+	$(call write_stamp,$(ECO_TOP)/5_route.odb $(ECO_TOP)/5_route.spef $(ECO_TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/eco.tcl flow/common/eco/repair.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS))
+$(ECO_TOP)/5_eco.odb: $(ECO_TOP)/5_eco.stamp
+	$(call run_pnr,flow/aln_top/eco.tcl,$(ECO_TOP)/5_eco.log)
+	@grep -h "^5_eco:" $(ECO_TOP)/5_eco.log
+
+$(ECO_TOP)/6_final.stamp: $(ECO_TOP)/5_eco.odb FORCE
+	$(call write_stamp,$(ECO_TOP)/5_eco.odb $(ECO_TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/final.tcl)
+$(ECO_TOP)/6_final.odb: export CORNERS := slow typical fast
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/6_final.stamp
+	$(call run_pnr,flow/aln_top/final.tcl,$(ECO_TOP)/6_final.log)
+	@grep -h "^6_final:" $(ECO_TOP)/6_final.log
+
+$(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.spef $(ECO_TOP)/6_final.v: $(ECO_TOP)/6_final.odb
+
+$(ECO_TOP)/aln_top.gds: $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.odb $(ECO_TILE)/aln_tile.gds $(ECO_TILE)/aln_tile.lef flow/common/gds.py
+	python3 flow/common/gds.py --def $< --out $@ --top aln_top \
+		--lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES_ALL) $(ECO_TILE)/aln_tile.lef \
+		--gds $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(ECO_TILE)/aln_tile.gds \
+		--black-boxes 'fakeram*' > $(ECO_TOP)/gds.log 2>&1 || { tail -5 $(ECO_TOP)/gds.log; exit 1; }
+	@tail -1 $(ECO_TOP)/gds.log
+
 .PHONY: clean-aln_tile clean-aln_top
 clean-aln_tile:
 	rm -rf $(TILE)

@@ -65,7 +65,7 @@ reason = "the scan flops are swapped in after the floorplan and stitched by loca
 # The ECO starts from the released routed tile: tie cells and repair buffers are
 # added, and nothing that the layout had moves.
 [frozen]
-start = "build/aln_tile/6_final.odb"
+start = "build/aln_tile/6_final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 
 [[goal]]

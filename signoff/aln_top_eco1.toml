@@ -135,7 +135,7 @@ reason = "the rectangle word leaves bits 62 to 60 unused, and the interface igno
 # The ECO starts from the released routed top: tie cells, the coverage pair's
 # access gates and repair buffers are added, and nothing that the layout had moves.
 [frozen]
-start = "build/aln_top/6_final.odb"
+start = "build/aln_top/6_final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 
 [[goal]]
