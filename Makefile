@@ -65,6 +65,11 @@ endef
 
 TILE := build/aln_tile
 TOP := build/aln_top
+
+# PICTURES
+# The flow draws its pictures under build/; make pictures copies them to runs/,
+# where they are committed, so that a build never changes a committed file.
+PICTURES := build/pictures
 COMMON_FLOW := $(wildcard flow/common/*.tcl)
 
 .PHONY: all aln_tile aln_top
@@ -104,14 +109,14 @@ export TILE_BUILD := $(TILE)
 $(TILE)/%: export CORNERS := slow
 $(TILE)/%: export MACRO_LEF_FILES :=
 $(TILE)/%: export MACRO_LIB_FILES :=
-runs/aln_tile_placed.png: export MACRO_LEF_FILES :=
+$(PICTURES)/aln_tile_placed.png: export MACRO_LEF_FILES :=
 TILE_SETUP := flow/aln_tile/setup.tcl $(COMMON_FLOW)
 
 .PHONY: aln_tile-floorplan aln_tile-pdn aln_tile-place aln_tile-picture aln_tile-abstract aln_tile-views
 aln_tile-floorplan: $(TILE)/1_floorplan.odb
 aln_tile-pdn: $(TILE)/2_pdn.odb
-aln_tile-place: $(TILE)/3_place.odb runs/aln_tile_placed.png
-aln_tile-picture: runs/aln_tile_placed.png
+aln_tile-place: $(TILE)/3_place.odb $(PICTURES)/aln_tile_placed.png
+aln_tile-picture: $(PICTURES)/aln_tile_placed.png
 aln_tile-abstract: $(TILE)/aln_tile.lef
 
 $(TILE)/1_floorplan.stamp: $(TILE_NETLIST) FORCE
@@ -133,11 +138,11 @@ $(TILE)/3_place.odb: $(TILE)/3_place.stamp
 
 $(TILE)/3_place.def: $(TILE)/3_place.odb
 
-runs/aln_tile_placed.png: export PICTURE_DEF := $(TILE)/3_place.def
-# The picture is committed, so it is cut to a palette of 32 colours.
-runs/aln_tile_placed.png: export PICTURE_FILE := runs/aln_tile_placed.png
-runs/aln_tile_placed.png: $(TILE)/3_place.def flow/common/picture.tcl
-	@mkdir -p runs
+$(PICTURES)/aln_tile_placed.png: export PICTURE_DEF := $(TILE)/3_place.def
+# The committed copy is cut to a palette of 32 colours.
+$(PICTURES)/aln_tile_placed.png: export PICTURE_FILE := $(PICTURES)/aln_tile_placed.png
+$(PICTURES)/aln_tile_placed.png: $(TILE)/3_place.def flow/common/picture.tcl
+	@mkdir -p $(@D)
 	$(call run_viewer,flow/common/picture.tcl,$(TILE)/picture.log)
 	convert $@ -colors 32 PNG8:$@
 
@@ -147,8 +152,8 @@ runs/aln_tile_placed.png: $(TILE)/3_place.def flow/common/picture.tcl
 aln_tile-cts: $(TILE)/4_cts.odb
 aln_tile-route: $(TILE)/5_route.odb
 aln_tile-eco: $(TILE)/5_eco.odb
-aln_tile-final: $(TILE)/aln_tile.gds runs/aln_tile_routed.png
-aln_tile-routed-picture: runs/aln_tile_routed.png
+aln_tile-final: $(TILE)/aln_tile.gds $(PICTURES)/aln_tile_routed.png
+aln_tile-routed-picture: $(PICTURES)/aln_tile_routed.png
 
 $(TILE)/4_cts.stamp: $(TILE)/3_place.odb FORCE
 	$(call write_stamp,$(TILE)/3_place.odb $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/cts.tcl)
@@ -202,11 +207,11 @@ $(TILE)/aln_tile.gds: $(TILE)/6_final.odb flow/common/gds.py
 		> $(TILE)/gds.log 2>&1 || { tail -5 $(TILE)/gds.log; exit 1; }
 	@tail -1 $(TILE)/gds.log
 
-runs/aln_tile_routed.png: export PICTURE_DEF := $(TILE)/6_final.def
-runs/aln_tile_routed.png: export PICTURE_FILE := runs/aln_tile_routed.png
-runs/aln_tile_routed.png: export MACRO_LEF_FILES :=
-runs/aln_tile_routed.png: $(TILE)/6_final.odb flow/common/picture.tcl
-	@mkdir -p runs
+$(PICTURES)/aln_tile_routed.png: export PICTURE_DEF := $(TILE)/6_final.def
+$(PICTURES)/aln_tile_routed.png: export PICTURE_FILE := $(PICTURES)/aln_tile_routed.png
+$(PICTURES)/aln_tile_routed.png: export MACRO_LEF_FILES :=
+$(PICTURES)/aln_tile_routed.png: $(TILE)/6_final.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
 	$(call run_viewer,flow/common/picture.tcl,$(TILE)/routed_picture.log)
 	convert $@ -colors 32 PNG8:$@
 
@@ -275,14 +280,14 @@ TILE_SLOW_LIB := $(TILE)/aln_tile_slow.lib
 $(TOP)/%: export CORNERS := slow
 $(TOP)/%: export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(TILE_LEF)
 $(TOP)/%: export MACRO_LIB_FILES := $(MACRO_LIB_FILES_ALL) $(TILE_SLOW_LIB)
-runs/aln_top_placed.png: export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(TILE_LEF)
+$(PICTURES)/aln_top_placed.png: export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(TILE_LEF)
 TOP_SETUP := flow/aln_top/setup.tcl $(COMMON_FLOW)
 
 .PHONY: aln_top-floorplan aln_top-pdn aln_top-place aln_top-picture aln_top-check
 aln_top-floorplan: $(TOP)/1_floorplan.odb
 aln_top-pdn: $(TOP)/2_pdn.odb
-aln_top-place: $(TOP)/3_place.odb runs/aln_top_placed.png
-aln_top-picture: runs/aln_top_placed.png
+aln_top-place: $(TOP)/3_place.odb $(PICTURES)/aln_top_placed.png
+aln_top-picture: $(PICTURES)/aln_top_placed.png
 
 $(TOP)/1_floorplan.stamp: $(TOP_NETLIST) $(TILE_LEF) $(TILE_SLOW_LIB) FORCE
 	$(call write_stamp,$(TOP_NETLIST) $(TILE_LEF) $(TILE_SLOW_LIB) $(TOP_SDC) $(TOP_SETUP) flow/aln_top/floorplan.tcl,$(LAYOUT_DONT_USE))
@@ -303,10 +308,10 @@ $(TOP)/3_place.odb: $(TOP)/3_place.stamp
 
 $(TOP)/3_place.def: $(TOP)/3_place.odb
 
-runs/aln_top_placed.png: export PICTURE_DEF := $(TOP)/3_place.def
-runs/aln_top_placed.png: export PICTURE_FILE := runs/aln_top_placed.png
-runs/aln_top_placed.png: $(TOP)/3_place.def $(TOP)/3_place.odb flow/aln_top/picture.tcl
-	@mkdir -p runs
+$(PICTURES)/aln_top_placed.png: export PICTURE_DEF := $(TOP)/3_place.def
+$(PICTURES)/aln_top_placed.png: export PICTURE_FILE := $(PICTURES)/aln_top_placed.png
+$(PICTURES)/aln_top_placed.png: $(TOP)/3_place.def $(TOP)/3_place.odb flow/aln_top/picture.tcl
+	@mkdir -p $(@D)
 	$(call run_viewer,flow/aln_top/picture.tcl,$(TOP)/picture.log)
 
 # Floorplan targets on the placed top: exits 1 on a finding, 2 when it cannot run.
@@ -335,8 +340,8 @@ $(TOP_ROUTED_STAGES): export TILE_LIB_TYPICAL := $(TILE)/aln_tile_typical.lib
 aln_top-cts: $(TOP)/4_cts.odb
 aln_top-route: $(TOP)/5_route.odb
 aln_top-eco: $(TOP)/5_eco.odb
-aln_top-final: $(TOP)/aln_top.gds runs/aln_top_routed.png
-aln_top-routed-picture: runs/aln_top_routed.png
+aln_top-final: $(TOP)/aln_top.gds $(PICTURES)/aln_top_routed.png
+aln_top-routed-picture: $(PICTURES)/aln_top_routed.png
 
 $(TOP)/4_cts.stamp: $(TOP)/3_place.odb $(TILE_VIEWS) FORCE
 	$(call write_stamp,$(TOP)/3_place.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/cts.tcl)
@@ -385,11 +390,11 @@ $(TOP)/aln_top.gds: $(TOP)/6_final.def $(TOP)/6_final.odb $(TILE)/aln_tile.gds $
 		--black-boxes 'fakeram*' > $(TOP)/gds.log 2>&1 || { tail -5 $(TOP)/gds.log; exit 1; }
 	@tail -1 $(TOP)/gds.log
 
-runs/aln_top_routed.png: export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(TILE)/aln_tile.lef
-runs/aln_top_routed.png: export PICTURE_DEF := $(TOP)/6_final.def
-runs/aln_top_routed.png: export PICTURE_FILE := runs/aln_top_routed.png
-runs/aln_top_routed.png: $(TOP)/6_final.def $(TOP)/6_final.odb flow/aln_top/picture.tcl
-	@mkdir -p runs
+$(PICTURES)/aln_top_routed.png: export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(TILE)/aln_tile.lef
+$(PICTURES)/aln_top_routed.png: export PICTURE_DEF := $(TOP)/6_final.def
+$(PICTURES)/aln_top_routed.png: export PICTURE_FILE := $(PICTURES)/aln_top_routed.png
+$(PICTURES)/aln_top_routed.png: $(TOP)/6_final.def $(TOP)/6_final.odb flow/aln_top/picture.tcl
+	@mkdir -p $(@D)
 	$(call run_viewer,flow/aln_top/picture.tcl,$(TOP)/routed_picture.log)
 
 # HAND-OFF
@@ -664,7 +669,8 @@ ECO_GATING_FLOW := flow/common/eco/reset_gating.tcl flow/common/eco/reset_change
 
 .PHONY: eco-aln_tile
 eco-aln_tile: $(ECO_TILE)/aln_tile.gds $(ECO_TILE)/aln_tile.lef \
-	$(foreach corner,$(TILE_CORNERS),$(ECO_TILE)/aln_tile_$(corner).lib) $(ECO_TILE_NETLIST)
+	$(foreach corner,$(TILE_CORNERS),$(ECO_TILE)/aln_tile_$(corner).lib) $(ECO_TILE_NETLIST) \
+	$(PICTURES)/aln_tile_eco1_routed.png
 
 $(ECO_TILE)/5_route.stamp: $(TILE)/6_final.odb FORCE
 	$(call write_stamp,$(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(TILE_SETUP) flow/aln_tile/eco_reset_gating.tcl $(ECO_GATING_FLOW))
@@ -695,6 +701,14 @@ $(ECO_TILE)/aln_tile.gds: $(ECO_TILE)/6_final.odb flow/common/gds.py
 		> $(ECO_TILE)/gds.log 2>&1 || { tail -5 $(ECO_TILE)/gds.log; exit 1; }
 	@tail -1 $(ECO_TILE)/gds.log
 
+$(PICTURES)/aln_tile_eco1_routed.png: export PICTURE_DEF := $(ECO_TILE)/6_final.def
+$(PICTURES)/aln_tile_eco1_routed.png: export PICTURE_FILE := $(PICTURES)/aln_tile_eco1_routed.png
+$(PICTURES)/aln_tile_eco1_routed.png: export MACRO_LEF_FILES :=
+$(PICTURES)/aln_tile_eco1_routed.png: $(ECO_TILE)/6_final.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_viewer,flow/common/picture.tcl,$(ECO_TILE)/routed_picture.log)
+	convert $@ -colors 32 PNG8:$@
+
 $(ECO_TILE)/aln_tile.lef: $(ECO_TILE)/6_final.odb flow/aln_tile/abstract.tcl
 	$(call run_pnr,flow/aln_tile/abstract.tcl,$(ECO_TILE)/abstract.log)
 
@@ -723,7 +737,7 @@ $(ECO_TOP)/%: export TILE_LIB_TYPICAL := $(ECO_TILE)/aln_tile_typical.lib
 
 .PHONY: eco eco-aln_top
 eco: eco-aln_tile eco-aln_top
-eco-aln_top: $(ECO_TOP)/aln_top.gds $(ECO_TOP_NETLIST)
+eco-aln_top: $(ECO_TOP)/aln_top.gds $(ECO_TOP_NETLIST) $(PICTURES)/aln_top_eco1_routed.png
 
 $(ECO_TOP)/5_route.stamp: $(TOP)/6_final.odb $(ECO_TILE_VIEWS) FORCE
 	$(call write_stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef $(ECO_TILE_VIEWS) $(TOP_SDC) $(TOP_ROUTED_SETUP) flow/aln_top/eco_reset_gating.tcl $(ECO_GATING_FLOW))
@@ -754,6 +768,20 @@ $(ECO_TOP)/aln_top.gds: $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.odb $(ECO_TILE
 		--gds $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(ECO_TILE)/aln_tile.gds \
 		--black-boxes 'fakeram*' > $(ECO_TOP)/gds.log 2>&1 || { tail -5 $(ECO_TOP)/gds.log; exit 1; }
 	@tail -1 $(ECO_TOP)/gds.log
+
+$(PICTURES)/aln_top_eco1_routed.png: export MACRO_LEF_FILES := $(MACRO_LEF_FILES_ALL) $(ECO_TILE)/aln_tile.lef
+$(PICTURES)/aln_top_eco1_routed.png: export PICTURE_DEF := $(ECO_TOP)/6_final.def
+$(PICTURES)/aln_top_eco1_routed.png: export PICTURE_FILE := $(PICTURES)/aln_top_eco1_routed.png
+$(PICTURES)/aln_top_eco1_routed.png: $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.odb flow/aln_top/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_viewer,flow/aln_top/picture.tcl,$(ECO_TOP)/routed_picture.log)
+
+# COMMITTED PICTURES
+# Copies of whatever pictures the build has drawn, for runs/.
+.PHONY: pictures
+pictures:
+	@test -n "$(wildcard $(PICTURES)/*.png)" || { echo "pictures: none drawn under $(PICTURES)"; exit 1; }
+	cp $(wildcard $(PICTURES)/*.png) runs/
 
 .PHONY: clean-aln_tile clean-aln_top
 clean-aln_tile:

@@ -69,7 +69,7 @@ proc level_edits {} {
   }
 
   set access [new_cell OR2x2_ASAP7_75t_R eco_cov_access $flag]
-  set access_net [new_net eco_cov_access]
+  set access_net [new_net eco_cov_access_net]
   [$access findITerm A] connect [$block findNet $nearest]
   [$access findITerm B] connect [$clearing_low getNet]
   [$access findITerm Y] connect $access_net
