@@ -99,14 +99,15 @@ handoff_yosys = yosys -q
 # The checks' scripts expand these lines (eval) with their own shell variables,
 # so that every option of the tools stays here. The simulator runs in four
 # states, netlists with the cells' Liberty functions and without delays; the
-# activity run ends at the window's end ($to_ps).
+# activity run records the design under its testbench ($dut_scope) and ends at
+# the window's end ($to_ps).
 export CHECK_SIM = $(SIM) sim --threads $(CHECK_THREADS) --seed 1
 export CHECK_SIM_NETLIST = $(CHECK_SIM) -nospecify
-export CHECK_SIM_ACTIVITY = $(CHECK_SIM_NETLIST) --activity "$$activity_file" --activity-scope aln_tb.dut \
+export CHECK_SIM_ACTIVITY = $(CHECK_SIM_NETLIST) --activity "$$activity_file" --activity-scope "$$dut_scope" \
 	--activity-from "$$from_ps" -timeout "$$to_ps"
 # The same runs with the design's state drawn at random in two states, so that
 # nets which four states leave unknown take values.
-export CHECK_SIM_NETLIST_RANDOM = $(CHECK_SIM_NETLIST) --two-state=random:1 --two-state-scope aln_tb.dut
-export CHECK_SIM_ACTIVITY_RANDOM = $(CHECK_SIM_ACTIVITY) --two-state=random:1 --two-state-scope aln_tb.dut
+export CHECK_SIM_NETLIST_RANDOM = $(CHECK_SIM_NETLIST) --two-state=random:1 --two-state-scope "$$dut_scope"
+export CHECK_SIM_ACTIVITY_RANDOM = $(CHECK_SIM_ACTIVITY) --two-state=random:1 --two-state-scope "$$dut_scope"
 export CHECK_CELL_MODELS = TMPDIR=/tmp $(SYNTH) models $(foreach lib,$(LIB_FILES_SLOW),--lib $(lib)) -o "$$models_file"
 export CHECK_LAYOUT = $(PNR) -threads $(CHECK_THREADS) -no_init -no_splash -exit
