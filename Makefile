@@ -560,6 +560,9 @@ ci:
 ci-function:
 	signoff run signoff/aln_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/aln_top-function
 	signoff run signoff/aln_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/aln_tile-function
+	$(MAKE) eco-source
+	signoff run signoff/aln_tile_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI)/aln_tile-eco1-function
+	signoff run signoff/aln_top_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI)/aln_top-eco1-function
 
 ci-layout:
 	$(MAKE) aln_tile-place aln_tile-equiv-place aln_tile-views aln_top-place
@@ -783,6 +786,36 @@ pictures:
 	@test -n "$(wildcard $(PICTURES)/*.png)" || { echo "pictures: none drawn under $(PICTURES)"; exit 1; }
 	cp $(wildcard $(PICTURES)/*.png) runs/
 
+# ECO SIGN-OFF
+# The ECO of both levels, the sign-off of the tile and then of the top, and the
+# own checks on those runs, as make signoff does for release 1.0.
+.PHONY: eco-signoff
+eco-signoff:
+	$(MAKE) eco
+	status=0; \
+	signoff run signoff/aln_tile_eco1.toml -j $(THREADS) $(RECORD) --out $(ECO_SIGNOFF_TILE) || status=1; \
+	signoff run signoff/aln_top_eco1.toml -j $(THREADS) $(RECORD) --out $(ECO_SIGNOFF_TOP) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+# ECO OWN CHECKS
+# The project's own checks on the ECO's layouts and sign-off runs, with the
+# patched copy's bench. The four-state reset run takes the final netlists, and
+# the held-reset power ratio is judged.
+ECO_SIGNOFF_TILE := build/signoff/aln_tile-eco1
+ECO_SIGNOFF_TOP := build/signoff/aln_top-eco1
+ECO_OWN_CHECKS := $(ECO)/own_checks
+
+.PHONY: eco-own-checks
+eco-own-checks:
+	$(MAKE) -k own-checks TILE_BUILD=$(ECO_TILE) TOP_BUILD=$(ECO_TOP) \
+		TILE_SIGNOFF=$(ECO_SIGNOFF_TILE) TOP_SIGNOFF=$(ECO_SIGNOFF_TOP) \
+		OWN_CHECKS=$(ECO_OWN_CHECKS) SIMULATION_CHECKS=$(ECO_OWN_CHECKS) \
+		TILE_LAYOUT_DB=$(ECO_TILE)/6_final.odb TOP_LAYOUT_DB=$(ECO_TOP)/6_final.odb \
+		TILE_LAYOUT_SPEF=$(ECO_TILE)/6_final.spef TOP_LAYOUT_SPEF=$(ECO_TOP)/6_final.spef \
+		TILE_VIEWS_FOLDER=$(ECO_TILE) CHECK_SOURCE=$(ECO_SOURCE) RESET_X_NETLIST=final \
+		POWER_RESET_HOLD_MAX_PCT=15
+
 .PHONY: clean-aln_tile clean-aln_top
 clean-aln_tile:
 	rm -rf $(TILE)
@@ -829,8 +862,9 @@ shares:
 TILE_LAYOUT_SPEF ?= $(TILE)/6_final.spef
 TOP_LAYOUT_SPEF ?= $(TOP)/6_final.spef
 clock-report: export TIMER_COMMAND = $(timer_command)
+TILE_VIEWS_FOLDER ?= $(TILE)
 clock-report:
-	signoff/clock_report.sh $(TILE_LAYOUT_DB) $(TILE_LAYOUT_SPEF) $(TOP_LAYOUT_DB) $(TOP_LAYOUT_SPEF) $(TILE) \
+	signoff/clock_report.sh $(TILE_LAYOUT_DB) $(TILE_LAYOUT_SPEF) $(TOP_LAYOUT_DB) $(TOP_LAYOUT_SPEF) $(TILE_VIEWS_FOLDER) \
 		$(OWN_CHECKS)/clock_report
 
 # Static drop of the two levels together, from their full sign-off runs.
@@ -853,6 +887,9 @@ scan-shift:
 reset-x:
 	signoff/reset_x.sh $(SIMULATION_CHECKS)/reset_x
 
+# The reset and power runs take the bench from CHECK_SOURCE (the project when
+# unset), and the held-reset ratio is judged only where POWER_RESET_HOLD_MAX_PCT
+# gives its limit.
 power-ratio:
 	signoff/power_ratio.sh $(SIMULATION_CHECKS)/power_ratio
 

@@ -9,6 +9,9 @@ MIN_ANNOTATED = 0.95
 MAX_BARE_DRIVERS = 1000
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 CLOCK_PINS = ("CLK", "GCLK")
+RUNS = ("workload", "idle", "partial_load", "reset_hold")
+SRAMS = ("u_cov_a", "u_cov_b", "u_tmpl_a", "u_tmpl_b", "u_img_even_a", "u_img_even_b", "u_img_odd_a", "u_img_odd_b",
+         "u_score")
 
 
 def cannot_run(message):
@@ -115,6 +118,39 @@ def write_bound(path, out, period_ps):
     print(f"power_ratio: {out}: {changed} nets unknown for part of the window now toggle once a cycle there")
 
 
+# SRAM ACCESSES
+# Counted by the held-reset testbench over its window, one line per macro.
+def read_accesses(path):
+    line = re.compile(r"^FIGURE sram_(accesses|writes)_(\w+) (\d+)$")
+    counts = {}
+    cycles = None
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        cannot_run(f"cannot read {path}: {error}")
+    for text in lines:
+        match = line.match(text)
+        if match:
+            counts[(match.group(2), match.group(1))] = int(match.group(3))
+        match = re.match(r"^FIGURE power_cycles (\d+)$", text)
+        if match:
+            cycles = int(match.group(1))
+    missing = [sram for sram in SRAMS if (sram, "accesses") not in counts or (sram, "writes") not in counts]
+    if missing or not cycles:
+        cannot_run(f"{path} gives no access counts for {', '.join(missing) or 'the window'}")
+    return cycles, {sram: (counts[(sram, "accesses")], counts[(sram, "writes")]) for sram in SRAMS}
+
+
+def percent_limit(text):
+    try:
+        limit = float(text)
+    except ValueError:
+        cannot_run(f"the held-reset limit {text!r} is not a number")
+    if not 0 < limit <= 100:
+        cannot_run(f"the held-reset limit {limit} is not a percentage")
+    return limit
+
+
 def main():
     if len(sys.argv) == 5 and sys.argv[1] == "--bound":
         write_bound(sys.argv[2], sys.argv[3], float(sys.argv[4]))
@@ -124,30 +160,48 @@ def main():
                         metavar=("NAME", "WINDOW_PS", "ACTIVITY", "REPORT", "BOUND_REPORT", "RANDOM_ACTIVITY",
                                  "RANDOM_REPORT"))
     parser.add_argument("--tile", metavar="REPORT", required=True)
+    parser.add_argument("--tile-reset-hold", metavar="REPORT", required=True)
+    parser.add_argument("--accesses", nargs=2, required=True, metavar=("LOG", "RANDOM_LOG"))
+    parser.add_argument("--reset-hold-max-pct", type=percent_limit)
     args = parser.parse_args()
 
     cells = {}
     bounds = {}
     randoms = {}
+    macros = {}
+    random_macros = {}
     for name, window, activity, report, bound_report, random_activity, random_report in args.run:
         nets, unknown = read_activity(activity, int(window))
         cells[name], groups, annotated, unannotated = read_power(report)
         bounds[name], _, _, _ = read_power(bound_report)
         random_nets, random_unknown = read_activity(random_activity, int(window))
-        randoms[name], _, _, _ = read_power(random_report)
-        print(f"power_ratio: {name} from a random two-state start: standard cells {1e3 * randoms[name]:.3f} mW, "
+        randoms[name], random_groups, _, _ = read_power(random_report)
+        macros[name] = groups["Macro"]
+        random_macros[name] = random_groups["Macro"]
+        print(f"power_ratio: {name} from a random two-state start: standard cells {1e3 * randoms[name]:.3f} mW "
+              f"(clock {1e3 * random_groups['Clock']:.3f}, {100 * random_groups['Clock'] / randoms[name]:.1f}%), "
+              f"macros {1e3 * random_groups['Macro']:.3f} mW, "
               f"{100 * random_unknown / random_nets:.1f}% of the nets unknown for part of the window")
         print(f"power_ratio: {name}: standard cells {1e3 * cells[name]:.3f} mW "
               f"(sequential {1e3 * groups['Sequential']:.3f}, combinational {1e3 * groups['Combinational']:.3f}, "
               f"clock {1e3 * groups['Clock']:.3f}), macros {1e3 * groups['Macro']:.3f} mW, "
               f"{int(window) / 1e3:.0f} ns window, {annotated} pins annotated and {unannotated} not, "
               f"{100 * unknown / nets:.1f}% of the nets unknown for part of it")
-    for name in ("workload", "idle", "partial_load"):
+    for name in RUNS:
         if name not in cells:
             cannot_run(f"no {name} run")
 
+    for path, start in zip(args.accesses, ("in four states", "from a random two-state start")):
+        cycles, counts = read_accesses(path)
+        listed = ", ".join(f"{sram} {accesses} ({writes} writes)" for sram, (accesses, writes) in counts.items())
+        print(f"power_ratio: reset_hold {start}: SRAM accesses in the {cycles} cycles of the window: {listed}")
+
     tile, groups, _, _ = read_power(args.tile)
     print(f"power_ratio: aln_tile u_tile0 at full load: standard cells {1e3 * tile:.3f} mW")
+    held, held_groups, _, _ = read_power(args.tile_reset_hold)
+    print(f"power_ratio: aln_tile u_tile0 in the held reset from a random two-state start: standard cells "
+          f"{1e3 * held:.3f} mW (sequential {1e3 * held_groups['Sequential']:.3f}, clock {1e3 * held_groups['Clock']:.3f}), "
+          f"{100 * held / tile:.1f}% of its full load; not judged")
 
     # RATIOS
     # Both starts are judged. The bound is printed for the margin only, since a
@@ -169,6 +223,26 @@ def main():
         print(f"{key}_random {percent:.1f} (at most {limit:.0f}) {verdict}, from a random two-state start")
         print(f"{key}_bound {100 * bounds[name] / full:.1f}: {1e3 * bounds[name]:.3f} mW with the unknown nets "
               f"toggling once a core cycle, against full load as measured; not judged")
+
+    # HELD RESET
+    # With a limit, the larger of the two starts must be within it. Without one the
+    # ratio is recorded only, as for release 1.0.
+    limit = args.reset_hold_max_pct
+    for suffix, value, base, note in (("", cells["reset_hold"], full, ""),
+                                      ("_random", randoms["reset_hold"], random_full,
+                                       ", from a random two-state start")):
+        percent = 100 * value / base
+        if limit is None:
+            print(f"reset_hold_power_pct{suffix} {percent:.1f}{note}, not judged")
+            continue
+        verdict = "PASS" if percent <= limit else "FAIL"
+        failed += verdict == "FAIL"
+        print(f"reset_hold_power_pct{suffix} {percent:.1f} (at most {limit:g}) {verdict}{note}")
+    print(f"reset_hold_power_pct_bound {100 * bounds['reset_hold'] / full:.1f}: {1e3 * bounds['reset_hold']:.3f} mW "
+          f"with the unknown nets toggling once a core cycle; not judged")
+    print(f"reset_hold_macro_mw {1e3 * macros['reset_hold']:.3f} in four states, "
+          f"{1e3 * random_macros['reset_hold']:.3f} from a random two-state start, from the SRAMs' Liberty alone "
+          f"({1e3 * macros['workload']:.3f} and {1e3 * random_macros['workload']:.3f} at full load); not judged")
     print("POWER_RATIO PASS" if failed == 0 else "POWER_RATIO FAIL")
     sys.exit(1 if failed else 0)
 

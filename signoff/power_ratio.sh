@@ -5,8 +5,19 @@ source signoff/gate_level.sh
 
 work=${1:?usage: signoff/power_ratio.sh WORK_FOLDER}
 mkdir -p "$work" || cannot_run "cannot make $work"
+work=$(realpath "$work")
 need_variable CHECK_SIM_NETLIST CHECK_SIM_ACTIVITY CHECK_SIM_NETLIST_RANDOM CHECK_SIM_ACTIVITY_RANDOM CHECK_LAYOUT \
   TILE_BUILD TOP_BUILD LIB_FILES_TYPICAL MACRO_LIB_FILES_ALL
+
+# TESTBENCH SOURCES
+# CHECK_SOURCE names the root of the testbench, SRAM models and package, the
+# project's own by default and the patched copy for an ECO. The runs start from
+# the project's root, where every testbench finds its cases.
+sources=$(realpath "${CHECK_SOURCE:-.}") || cannot_run "no folder ${CHECK_SOURCE:-.}"
+models=("$sources"/tb/models/*.sv)
+need_file "$sources/tb/aln_tb.sv" "$sources/rtl/aln_pkg.sv" "${models[@]}" tests/cases/workload/plan.hex \
+  signoff/reset_hold_tb.sv
+echo "power_ratio: testbench, SRAM models and package from $sources"
 
 # NETLISTS
 cell_models "$work/cells.v"
@@ -23,8 +34,10 @@ snapshot "$netlist" "$work"
 top_netlist=$copy
 top_parasitics=''
 [ -n "$parasitics" ] && snapshot "$parasitics" "$work" && top_parasitics=$copy
-printf '%s\n' "$work/cells.v" signoff/clock_gate_model.v tb/models/*.sv "$tile_netlist" "$top_netlist" \
-  rtl/aln_pkg.sv tb/aln_tb.sv > "$work/files.f"
+printf '%s\n' "$work/cells.v" "$PWD/signoff/clock_gate_model.v" "${models[@]}" "$tile_netlist" "$top_netlist" \
+  "$sources/rtl/aln_pkg.sv" > "$work/common.f"
+{ cat "$work/common.f"; echo "$sources/tb/aln_tb.sv"; } > "$work/files.f"
+{ cat "$work/common.f"; echo "$PWD/signoff/reset_hold_tb.sv"; } > "$work/reset_hold.f"
 
 top_pairs=''
 if [ -n "$tile_parasitics" ]; then
@@ -44,12 +57,20 @@ power() {
 
 # RUNS
 # Each run passes on the netlists first and prints its steady-state window, whose
-# activity a second run of the same seed then records.
+# activity a second run of the same seed then records. The held reset is a
+# testbench of this check's own, with its window inside a long core reset.
 run_arguments=()
-for test in workload idle partial_load; do
+for test in workload idle partial_load reset_hold; do
+  bench=aln_tb
+  files=$work/files.f
+  if [ $test = reset_hold ]; then
+    bench=reset_hold_tb
+    files=$work/reset_hold.f
+  fi
+  export dut_scope=$bench.dut
   log=$work/$test.log
   start=$SECONDS
-  timeout 3600 bash -c "$CHECK_SIM_NETLIST -f $work/files.f --top aln_tb +test=$test" > "$log" 2>&1
+  timeout 3600 bash -c "$CHECK_SIM_NETLIST -f $files --top $bench +test=$test" > "$log" 2>&1
   status=$?
   [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log" \
     || cannot_run "$test does not pass on the netlists (status $status), see $log"
@@ -61,26 +82,26 @@ for test in workload idle partial_load; do
   # The run ends at the window's end, so the simulator's status is not read.
   export activity_file=$work/$test.saif from_ps=$((from_ns * 1000)) to_ps=$((to_ns * 1000))
   rm -f "$activity_file"
-  timeout 3600 bash -c "$CHECK_SIM_ACTIVITY -f $work/files.f --top aln_tb +test=$test" > "$work/$test.activity.log" 2>&1
+  timeout 3600 bash -c "$CHECK_SIM_ACTIVITY -f $files --top $bench +test=$test" > "$work/$test.activity.log" 2>&1
   [ $? -eq 124 ] && cannot_run "the activity run of $test timed out"
   grep -qiE 'error|fatal|BENCH FAIL' "$work/$test.activity.log" \
     && cannot_run "the activity run of $test failed, see $work/$test.activity.log"
   need_file "$activity_file"
 
   power "$work/$test.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top.func.sdc "$top_pairs" \
-    aln_tb/dut "$activity_file"
+    $bench/dut "$activity_file"
 
   # The same window with every unknown net toggling once a core cycle, as a
   # bound on what four-state activity leaves out.
   python3 signoff/power_ratio.py --bound "$activity_file" "$work/$test.bound.saif" 943 \
     || cannot_run "no bound activity for $test"
   power "$work/$test.bound.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top.func.sdc "$top_pairs" \
-    aln_tb/dut "$work/$test.bound.saif"
+    $bench/dut "$work/$test.bound.saif"
 
   # The same test from a random two-state start, in which the nets that four
   # states leave unknown take values. It must pass and give the same window.
   log=$work/$test.random.log
-  timeout 3600 bash -c "$CHECK_SIM_NETLIST_RANDOM -f $work/files.f --top aln_tb +test=$test" > "$log" 2>&1
+  timeout 3600 bash -c "$CHECK_SIM_NETLIST_RANDOM -f $files --top $bench +test=$test" > "$log" 2>&1
   status=$?
   [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log" \
     || cannot_run "$test does not pass on the netlists from a random start (status $status), see $log"
@@ -88,14 +109,14 @@ for test in workload idle partial_load; do
     || cannot_run "$test gives another power window from a random start, see $log"
   export activity_file=$work/$test.random.saif
   rm -f "$activity_file"
-  timeout 3600 bash -c "$CHECK_SIM_ACTIVITY_RANDOM -f $work/files.f --top aln_tb +test=$test" \
+  timeout 3600 bash -c "$CHECK_SIM_ACTIVITY_RANDOM -f $files --top $bench +test=$test" \
     > "$work/$test.random.activity.log" 2>&1
   [ $? -eq 124 ] && cannot_run "the random-start activity run of $test timed out"
   grep -qiE 'error|fatal|BENCH FAIL' "$work/$test.random.activity.log" \
     && cannot_run "the random-start activity run of $test failed, see $work/$test.random.activity.log"
   need_file "$activity_file"
   power "$work/$test.random.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top.func.sdc "$top_pairs" \
-    aln_tb/dut "$activity_file"
+    $bench/dut "$activity_file"
 
   run_arguments+=(--run "$test" $((to_ps - from_ps)) "$work/$test.saif" "$work/$test.power.log" \
     "$work/$test.bound.power.log" "$activity_file" "$work/$test.random.power.log")
@@ -106,4 +127,14 @@ done
 power "$work/tile.power.log" aln_tile "$tile_netlist" constraints/aln_tile.func.sdc "$tile_pairs" \
   aln_tb/dut/u_tile0 "$work/workload.saif"
 
-python3 signoff/power_ratio.py "${run_arguments[@]}" --tile "$work/tile.power.log"
+# The first tile in the held reset, from the random start, shows its gates.
+power "$work/reset_hold.tile.power.log" aln_tile "$tile_netlist" constraints/aln_tile.func.sdc "$tile_pairs" \
+  reset_hold_tb/dut/u_tile0 "$work/reset_hold.random.saif"
+
+# Release 1.0 records the held-reset ratio only, and POWER_RESET_HOLD_MAX_PCT
+# makes it a limit.
+limit=()
+[ -n "${POWER_RESET_HOLD_MAX_PCT:-}" ] && limit=(--reset-hold-max-pct "$POWER_RESET_HOLD_MAX_PCT")
+python3 signoff/power_ratio.py "${run_arguments[@]}" --tile "$work/tile.power.log" \
+  --tile-reset-hold "$work/reset_hold.tile.power.log" \
+  --accesses "$work/reset_hold.log" "$work/reset_hold.random.log" "${limit[@]}"

@@ -12,26 +12,43 @@ need_variable CHECK_SIM CHECK_SIM_NETLIST TILE_BUILD TOP_BUILD
 tests="workload core_reset ring_reset"
 
 # SOURCES
-# RESET_X_RTL names a folder whose files replace the RTL files of the same name.
-rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || cannot_run "design.json gives no RTL files"
+# CHECK_SOURCE names the root of the design description and the bench, the
+# project's own by default and the patched copy for an ECO. RESET_X_RTL names a
+# folder whose files replace the RTL files of the same name.
+source_root=${CHECK_SOURCE:-.}
+need_file "$source_root/design.json" "$source_root/tb/aln_tb.sv" "$source_root/rtl/aln_pkg.sv"
+rtl_files=$(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$source_root/design.json") \
+  || cannot_run "$source_root/design.json gives no RTL files"
 : > "$work/rtl.f"
 for file in $rtl_files; do
   replacement=${RESET_X_RTL:-/nonexistent}/$(basename "$file")
   [ -s "$replacement" ] && file=$replacement && echo "reset_x: RTL $file in place of the project's"
   echo "$file" >> "$work/rtl.f"
 done
-printf '%s\n' signoff/clock_gate_model.v tb/models/*.sv tb/aln_tb.sv signoff/reset_x_tb.sv >> "$work/rtl.f"
+printf '%s\n' signoff/clock_gate_model.v "$source_root"/tb/models/*.sv "$source_root/tb/aln_tb.sv" signoff/reset_x_tb.sv \
+  >> "$work/rtl.f"
 
-# The synthesized netlists, whose scan outputs are still tied low.
+# The synthesized netlists, whose scan outputs are still tied low, or with
+# RESET_X_NETLIST=final the final netlists of the layouts.
 cell_models "$work/cells.v"
-need_file "$TILE_BUILD/synth/aln_tile.v" "$TOP_BUILD/synth/aln_top.v"
-snapshot "$TILE_BUILD/synth/aln_tile.v" "$work"
+case ${RESET_X_NETLIST:-synth} in
+  synth)
+    tile_source=$TILE_BUILD/synth/aln_tile.v
+    top_source=$TOP_BUILD/synth/aln_top.v ;;
+  final)
+    tile_source=$TILE_BUILD/6_final.v
+    top_source=$TOP_BUILD/6_final.v ;;
+  *)
+    cannot_run "RESET_X_NETLIST is ${RESET_X_NETLIST}, not synth or final" ;;
+esac
+need_file "$tile_source" "$top_source"
+echo "reset_x: netlists $tile_source and $top_source"
+snapshot "$tile_source" "$work"
 tile_netlist=$copy
-snapshot "$TOP_BUILD/synth/aln_top.v" "$work"
+snapshot "$top_source" "$work"
 top_netlist=$copy
-printf '%s\n' "$work/cells.v" signoff/clock_gate_model.v tb/models/*.sv "$tile_netlist" "$top_netlist" \
-  rtl/aln_pkg.sv tb/aln_tb.sv signoff/reset_x_tb.sv > "$work/netlist.f"
+printf '%s\n' "$work/cells.v" signoff/clock_gate_model.v "$source_root"/tb/models/*.sv "$tile_netlist" "$top_netlist" \
+  "$source_root/rtl/aln_pkg.sv" "$source_root/tb/aln_tb.sv" signoff/reset_x_tb.sv > "$work/netlist.f"
 
 # RUNS
 failed=0

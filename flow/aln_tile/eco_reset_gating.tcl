@@ -16,8 +16,7 @@ foreach corner $::env(CORNERS) {
 # ungated clock, so no register behind a gate has a reset.
 set keep {}
 set expected_lose 133
-set reset_net [[[ord::get_db_block] findBTerm core_rst_n] getNet]
-set reset_inactive 1
+set reset_roots [list [[[ord::get_db_block] findBTerm core_rst_n] getNet] 1]
 
 source flow/common/eco/reset_gating.tcl
 source flow/common/eco/reset_change.tcl

@@ -25,23 +25,30 @@ set keep {
 }
 set expected_lose 88
 
-# The synchronized core reset leaves its synchronizer's second stage inverted,
-# so that net is low while the reset is inactive.
-set reset_sync [lsearch -inline -glob -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] {u_core_reset_sync.stage2*}]
-if {[llength $reset_sync] != 1} {
-  error "reset gating: no single second stage of the core reset synchronizer ($reset_sync)"
+# RESETS
+# The synchronized core reset, and the one-cycle-late copy of it that each
+# lane's second broadcast stage takes. Both leave their registers inverted, so
+# those nets are low while the reset is inactive.
+set reset_roots {}
+foreach {pattern count} {u_core_reset_sync.stage2* 1 lane_rst_n* 8} {
+  set names [lsearch -inline -glob -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
+  if {[llength $names] != $count} {
+    error "reset gating: [llength $names] reset registers match $pattern, not $count"
+  }
+  foreach name $names {
+    lappend reset_roots [[[[ord::get_db_block] findInst $name] findITerm QN] getNet] 0
+  }
 }
-set reset_net [[[[ord::get_db_block] findInst [lindex $reset_sync 0]] findITerm QN] getNet]
-set reset_inactive 0
 
 # COVERAGE PAIR
 # The clear writes the coverage pair only once the reset has ended: the access
 # enables of both SRAMs (ce_in, we_in) are gated by the reset or the end of the
-# clear, from the clear flag's inverted output and the nearest reset net that is
-# high while the reset is inactive.
+# clear, from the clear flag's inverted output and the nearest net of the core
+# reset that is high while the reset is inactive.
 proc level_edits {} {
-  global resets
+  global reset_roots
   set block [ord::get_db_block]
+  set core_resets [reset_nets [lindex $reset_roots 0] [lindex $reset_roots 1]]
   set flags [lsearch -inline -glob -all [lmap inst [$block getInsts] {$inst getName}] {u_rasterizer.clearing$*}]
   if {[llength $flags] != 1} {
     error "coverage pair: no single clear flag ($flags)"
@@ -53,7 +60,7 @@ proc level_edits {} {
   }
   lassign [$flag getLocation] flag_x flag_y
   set nearest ""
-  dict for {name value} $resets {
+  dict for {name value} $core_resets {
     if {$value != 1} continue
     set driver [net_driver [$block findNet $name]]
     if {$driver eq ""} continue

@@ -1,7 +1,8 @@
 # Release 1.1: each clock gate that loses the reset term gets the reset inputs of
 # its enable logic tied to their inactive values. The level's script sets keep,
-# expected_lose, reset_net and reset_inactive, and may define level_edits for
-# a change of its own.
+# expected_lose and reset_roots (pairs of a net that carries a reset and the
+# value that it holds while the reset is inactive), and may define level_edits
+# for a change of its own.
 set block [ord::get_db_block]
 set eco_tie_high TIEHIx1_ASAP7_75t_L
 set eco_tie_low TIELOx1_ASAP7_75t_L
@@ -31,12 +32,27 @@ proc cell_places {block} {
 }
 
 # GATES
-set resets [reset_nets $reset_net $reset_inactive]
+set resets {}
+foreach {root inactive} $reset_roots {
+  set resets [dict merge $resets [reset_nets $root $inactive]]
+}
 lassign [wrapper_gates $keep] lose kept
 if {[llength $lose] != $expected_lose || [llength $kept] != [llength $keep]} {
   error "reset gating: [llength $lose] gates lose the term and [llength $kept] keep it; the plan gives $expected_lose and [llength $keep]"
 }
-puts "reset gating: [dict size $resets] reset nets from [$reset_net getName]; [llength $lose] gates lose the term, [llength $kept] keep it"
+puts "reset gating: [dict size $resets] reset nets from [expr {[llength $reset_roots] / 2}] roots; [llength $lose] gates lose the term, [llength $kept] keep it"
+
+# Every gate that loses the term must reach a reset in its enable logic.
+set bare 0
+foreach icg $lose {
+  if {[llength [reset_pins $icg $resets]] == 0} {
+    puts "reset gating: [$icg getName] has no reset input in its enable logic"
+    incr bare
+  }
+}
+if {$bare > 0} {
+  error "reset gating: $bare gates that lose the term show no reset input in their enable logic"
+}
 set slack_before [slack_line]
 
 set places_before [cell_places $block]

@@ -67,6 +67,38 @@ proc reset_nets {net inactive} {
   return $values
 }
 
+# RESET INPUTS OF A GATE
+# The input pins of the gate's enable logic that a reset net drives: the cone is
+# walked back from the enable pin through logic, and stops at registers, macros
+# and ports.
+proc reset_pins {icg resets} {
+  set pins {}
+  set queue [list [[$icg findITerm ENA] getNet]]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[dict exists $resets [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set kind [cell_kind $inst]
+    if {$kind eq "register" || $kind eq "macro"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set input [$iterm getNet]
+      if {$input eq "NULL"} continue
+      if {[dict exists $resets [$input getName]]} {
+        lappend pins $iterm
+      } else {
+        lappend queue $input
+      }
+    }
+  }
+  return $pins
+}
+
 # FAN-OUT OF A CELL
 # The end points that the cell reaches through logic: registers, macros and
 # ports, by pin name.
