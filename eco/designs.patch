@@ -1,44 +1,4 @@
-diff -ruN a/designs/aln_tile.json b/designs/aln_tile.json
---- a/designs/aln_tile.json
-+++ b/designs/aln_tile.json
-@@ -1,10 +1,10 @@
- {
-   "top": "aln_tile",
-   "files": [
--    "rtl/aln_pkg.sv",
--    "rtl/aln_clock_gate.sv",
--    "rtl/aln_lag.sv",
--    "rtl/aln_tile.sv"
-+    "build/eco1/src/rtl/aln_pkg.sv",
-+    "build/eco1/src/rtl/aln_clock_gate.sv",
-+    "build/eco1/src/rtl/aln_lag.sv",
-+    "build/eco1/src/rtl/aln_tile.sv"
-   ],
-   "inc": [],
-   "clocks": [
-@@ -22,11 +22,11 @@
-   "bench": {
-     "top": "aln_tile_tb",
-     "files": [
--      "tb/aln_tile_tb.sv"
-+      "build/eco1/src/tb/aln_tile_tb.sv"
-     ],
-     "inc": [],
-     "data": [
--      "tests/cases"
-+      "build/eco1/src/tests/cases"
-     ],
-     "seconds": 40,
-     "timescale": "1ns/1ps",
-@@ -41,7 +41,7 @@
-     ]
-   },
-   "spec": "doc/plan.rst",
--  "model": "model/aln_model.py",
-+  "model": "build/eco1/src/model/aln_model.py",
-   "macros": [],
-   "platform": "asap7",
-   "flow": {
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -1,25 +1,25 @@
@@ -109,3 +69,51 @@ diff -ruN a/designs/aln_tile.json b/designs/aln_tile.json
    "macros": [
      "fakeram_256x128",
      "fakeram7_256x32",
+diff -ruN a/designs/aln_tile.json b/designs/aln_tile.json
+--- a/designs/aln_tile.json
++++ b/designs/aln_tile.json
+@@ -1,10 +1,10 @@
+ {
+   "top": "aln_tile",
+   "files": [
+-    "rtl/aln_pkg.sv",
+-    "rtl/aln_clock_gate.sv",
+-    "rtl/aln_lag.sv",
+-    "rtl/aln_tile.sv"
++    "build/eco1/src/rtl/aln_pkg.sv",
++    "build/eco1/src/rtl/aln_clock_gate.sv",
++    "build/eco1/src/rtl/aln_lag.sv",
++    "build/eco1/src/rtl/aln_tile.sv"
+   ],
+   "inc": [],
+   "clocks": [
+@@ -22,11 +22,11 @@
+   "bench": {
+     "top": "aln_tile_tb",
+     "files": [
+-      "tb/aln_tile_tb.sv"
++      "build/eco1/src/tb/aln_tile_tb.sv"
+     ],
+     "inc": [],
+     "data": [
+-      "tests/cases"
++      "build/eco1/src/tests/cases"
+     ],
+     "seconds": 40,
+     "timescale": "1ns/1ps",
+@@ -37,11 +37,13 @@
+       "+test=reset_fill",
+       "+test=reset_read_out",
+       "+test=back_to_back",
+-      "+test=reset_stages"
++      "+test=reset_stages",
++      "+test=reset_hold",
++      "+test=reset_chain"
+     ]
+   },
+   "spec": "doc/plan.rst",
+-  "model": "model/aln_model.py",
++  "model": "build/eco1/src/model/aln_model.py",
+   "macros": [],
+   "platform": "asap7",
+   "flow": {
