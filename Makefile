@@ -65,6 +65,7 @@ endef
 
 TILE := build/aln_tile
 TOP := build/aln_top
+ECO := build/eco1
 
 # PICTURES
 # The flow draws its pictures under build/; make pictures copies them to runs/,
@@ -404,7 +405,22 @@ $(PICTURES)/aln_top_routed.png: $(TOP)/6_final.def $(TOP)/6_final.odb flow/aln_t
 # sign-off run of the level (make signoff), which this section never rebuilds: a
 # missing input fails it, and the manifest fails where the layout has changed
 # since its run.
+# RELEASE=1.1 takes the ECO's layouts and sign-off runs in place of release
+# 1.0's, into a folder of its own.
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.0)
+HANDOFF_BUILDS := build
+HANDOFF_RUN_SUFFIX :=
 HANDOFF := build/handoff
+else ifeq ($(RELEASE),1.1)
+HANDOFF_BUILDS := $(ECO)
+HANDOFF_RUN_SUFFIX := -eco1
+HANDOFF := build/handoff-1.1
+else
+$(error RELEASE is $(RELEASE), not 1.0 or 1.1)
+endif
+HANDOFF_TILE := $(HANDOFF_BUILDS)/aln_tile
+HANDOFF_TOP := $(HANDOFF_BUILDS)/aln_top
 HANDOFF_WORK := $(HANDOFF)/work
 SIGNOFF_RUNS := build/signoff
 HANDOFF_LEVELS := aln_tile aln_top
@@ -432,34 +448,34 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/manifest.tsv)
 # with the sign-off procedure resolved on the final database and the sign-off
 # parasitics of every corner.
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(SIGNOFF_RUNS)/$(1)/report.json
+$(HANDOFF)/$(1)/$(1).gds: $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/report.json
 	@mkdir -p $$(@D)
-	cp build/$(1)/$(1).gds $$@
+	cp $(HANDOFF_BUILDS)/$(1)/$(1).gds $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(SIGNOFF_RUNS)/$(1)/layout/final.v
+$(HANDOFF)/$(1)/$(1).v: $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/layout/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).pg.v: $(SIGNOFF_RUNS)/$(1)/layout/final.pg.v
+$(HANDOFF)/$(1)/$(1).pg.v: $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/layout/final.pg.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.spef: $(SIGNOFF_RUNS)/$(1)/report.json
+$(HANDOFF)/$(1)/$(1)_%.spef: $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/report.json
 	@mkdir -p $$(@D)
-	cp $(SIGNOFF_RUNS)/$(1)/parasitics/$$(call corner_tag,$$*).spef $$@
+	cp $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/parasitics/$$(call corner_tag,$$*).spef $$@
 
 $(HANDOFF)/$(1)/$(1).%.sdc: export CORNERS := $(HANDOFF_CORNERS)
 $(HANDOFF)/$(1)/$(1).%.sdc: export MACRO_LIB_FILES := $(handoff_macro_libs_$(1))
-$(HANDOFF)/$(1)/$(1).%.sdc: export TILE_LIB_SLOW := $(TILE)/aln_tile_slow.lib
-$(HANDOFF)/$(1)/$(1).%.sdc: export TILE_LIB_TYPICAL := $(TILE)/aln_tile_typical.lib
-$(HANDOFF)/$(1)/$(1).%.sdc: export TILE_LIB_FAST := $(TILE)/aln_tile_fast.lib
+$(HANDOFF)/$(1)/$(1).%.sdc: export TILE_LIB_SLOW := $(HANDOFF_TILE)/aln_tile_slow.lib
+$(HANDOFF)/$(1)/$(1).%.sdc: export TILE_LIB_TYPICAL := $(HANDOFF_TILE)/aln_tile_typical.lib
+$(HANDOFF)/$(1)/$(1).%.sdc: export TILE_LIB_FAST := $(HANDOFF_TILE)/aln_tile_fast.lib
 $(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_LEVEL := $(1)
 $(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_MODE = $$*
-$(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_DATABASE := build/$(1)/6_final.odb
-$(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_PARASITICS := $(SIGNOFF_RUNS)/$(1)/parasitics
+$(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_DATABASE := $(HANDOFF_BUILDS)/$(1)/6_final.odb
+$(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_PARASITICS := $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/parasitics
 $(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_SDC = $$@
 $(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_COMMIT = $$(handoff_commit)
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(HANDOFF_FLOW)/sdc.tcl $(SIGNOFF_RUNS)/$(1)/report.json
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(HANDOFF_FLOW)/sdc.tcl $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/report.json
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	$$(call run_pnr,$(HANDOFF_FLOW)/sdc.tcl,$(HANDOFF_WORK)/$(1).$$*.sdc.log) || { tail -3 $(HANDOFF_WORK)/$(1).$$*.sdc.log; exit 1; }
 	@grep -h "^handoff sdc:" $(HANDOFF_WORK)/$(1).$$*.sdc.log
@@ -468,18 +484,19 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # The tile's abstract and timing views are those that the top was built and
 # signed off with.
-$(HANDOFF)/aln_tile/aln_tile.lef: $(SIGNOFF_RUNS)/aln_top/report.json
+$(HANDOFF)/aln_tile/aln_tile.lef: $(SIGNOFF_RUNS)/aln_top$(HANDOFF_RUN_SUFFIX)/report.json
 	@mkdir -p $(@D)
-	cp $(TILE)/aln_tile.lef $@
+	cp $(HANDOFF_TILE)/aln_tile.lef $@
 
-$(HANDOFF)/aln_tile/aln_tile_%.lib: $(SIGNOFF_RUNS)/aln_top/report.json
+$(HANDOFF)/aln_tile/aln_tile_%.lib: $(SIGNOFF_RUNS)/aln_top$(HANDOFF_RUN_SUFFIX)/report.json
 	@mkdir -p $(@D)
-	cp $(TILE)/aln_tile_$*.lib $@
+	cp $(HANDOFF_TILE)/aln_tile_$*.lib $@
 
 # The top's abstract is the L, with the notch obstructed on every layer that
 # the floorplan obstructs there.
 $(HANDOFF)/aln_top/aln_top.lef: export HANDOFF_LEF = $@
-$(HANDOFF)/aln_top/aln_top.lef: flow/aln_top/abstract.tcl $(SIGNOFF_RUNS)/aln_top/report.json
+$(HANDOFF)/aln_top/aln_top.lef: export TOP_BUILD := $(HANDOFF_TOP)
+$(HANDOFF)/aln_top/aln_top.lef: flow/aln_top/abstract.tcl $(SIGNOFF_RUNS)/aln_top$(HANDOFF_RUN_SUFFIX)/report.json
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(call run_pnr,flow/aln_top/abstract.tcl,$(HANDOFF_WORK)/aln_top.abstract.log) || { tail -3 $(HANDOFF_WORK)/aln_top.abstract.log; exit 1; }
 	@grep -h "^abstract:" $(HANDOFF_WORK)/aln_top.abstract.log
@@ -493,37 +510,38 @@ $(HANDOFF_WORK)/aln_top.views.sdc: $(TOP_SDC)
 
 $(HANDOFF)/aln_top/aln_top_%.lib: export CORNERS = $*
 $(HANDOFF)/aln_top/aln_top_%.lib: export MACRO_LIB_FILES := $(MACRO_LIB_FILES_ALL)
-$(HANDOFF)/aln_top/aln_top_%.lib: export TILE_LIB_SLOW := $(TILE)/aln_tile_slow.lib
-$(HANDOFF)/aln_top/aln_top_%.lib: export TILE_LIB_TYPICAL := $(TILE)/aln_tile_typical.lib
-$(HANDOFF)/aln_top/aln_top_%.lib: export TILE_LIB_FAST := $(TILE)/aln_tile_fast.lib
+$(HANDOFF)/aln_top/aln_top_%.lib: export TILE_LIB_SLOW := $(HANDOFF_TILE)/aln_tile_slow.lib
+$(HANDOFF)/aln_top/aln_top_%.lib: export TILE_LIB_TYPICAL := $(HANDOFF_TILE)/aln_tile_typical.lib
+$(HANDOFF)/aln_top/aln_top_%.lib: export TILE_LIB_FAST := $(HANDOFF_TILE)/aln_tile_fast.lib
 $(HANDOFF)/aln_top/aln_top_%.lib: export VIEW_SDC = $(HANDOFF_WORK)/aln_top.views.sdc
 $(HANDOFF)/aln_top/aln_top_%.lib: export VIEW_LIB = $@
-$(HANDOFF)/aln_top/aln_top_%.lib: $(HANDOFF_WORK)/aln_top.views.sdc flow/aln_top/views.tcl $(SIGNOFF_RUNS)/aln_top/report.json
+$(HANDOFF)/aln_top/aln_top_%.lib: export TOP_BUILD := $(HANDOFF_TOP)
+$(HANDOFF)/aln_top/aln_top_%.lib: $(HANDOFF_WORK)/aln_top.views.sdc flow/aln_top/views.tcl $(SIGNOFF_RUNS)/aln_top$(HANDOFF_RUN_SUFFIX)/report.json
 	@mkdir -p $(@D)
 	$(call run_pnr,flow/aln_top/views.tcl,$(HANDOFF_WORK)/aln_top.views_$*.log) || { tail -3 $(HANDOFF_WORK)/aln_top.views_$*.log; exit 1; }
 
 # MANIFEST
 # Rewritten on every call, so that a layout changed since its sign-off run is
 # always caught. The top's run also read the tile's abstract, views and GDS.
-handoff_copies = $(1).gds=build/$(1)/$(1).gds \
-	$(1).v=$(SIGNOFF_RUNS)/$(1)/layout/final.v $(1).pg.v=$(SIGNOFF_RUNS)/$(1)/layout/final.pg.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef=$(SIGNOFF_RUNS)/$(1)/parasitics/$(call corner_tag,$(corner)).spef)
-handoff_constraints = $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc=constraints/$(1).$(mode).sdc,build/$(1)/6_final.odb,$(SIGNOFF_RUNS)/$(1)/parasitics)
+handoff_copies = $(1).gds=$(HANDOFF_BUILDS)/$(1)/$(1).gds \
+	$(1).v=$(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/layout/final.v $(1).pg.v=$(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/layout/final.pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef=$(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/parasitics/$(call corner_tag,$(corner)).spef)
+handoff_constraints = $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc=constraints/$(1).$(mode).sdc,$(HANDOFF_BUILDS)/$(1)/6_final.odb,$(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/parasitics)
 
 $(HANDOFF)/aln_tile/manifest.tsv: $(addprefix $(HANDOFF)/aln_tile/,$(call handoff_files,aln_tile)) FORCE
-	python3 $(HANDOFF_FLOW)/manifest.py --level aln_tile --folder $(@D) --run $(SIGNOFF_RUNS)/aln_tile \
-		--layout $(TILE)/aln_tile.gds $(TILE)/6_final.def \
-		--copy $(call handoff_copies,aln_tile) aln_tile.lef=$(TILE)/aln_tile.lef \
-			$(foreach corner,$(HANDOFF_CORNERS),aln_tile_$(corner).lib=$(TILE)/aln_tile_$(corner).lib) \
+	python3 $(HANDOFF_FLOW)/manifest.py --level aln_tile --folder $(@D) --run $(SIGNOFF_RUNS)/aln_tile$(HANDOFF_RUN_SUFFIX) \
+		--layout $(HANDOFF_TILE)/aln_tile.gds $(HANDOFF_TILE)/6_final.def \
+		--copy $(call handoff_copies,aln_tile) aln_tile.lef=$(HANDOFF_TILE)/aln_tile.lef \
+			$(foreach corner,$(HANDOFF_CORNERS),aln_tile_$(corner).lib=$(HANDOFF_TILE)/aln_tile_$(corner).lib) \
 		--made $(call handoff_constraints,aln_tile)
 
 $(HANDOFF)/aln_top/manifest.tsv: $(addprefix $(HANDOFF)/aln_top/,$(call handoff_files,aln_top)) FORCE
-	python3 $(HANDOFF_FLOW)/manifest.py --level aln_top --folder $(@D) --run $(SIGNOFF_RUNS)/aln_top \
-		--layout $(TOP)/aln_top.gds $(TOP)/6_final.def $(TILE)/aln_tile.gds $(TILE)/aln_tile.lef \
-			$(foreach corner,$(HANDOFF_CORNERS),$(TILE)/aln_tile_$(corner).lib) \
+	python3 $(HANDOFF_FLOW)/manifest.py --level aln_top --folder $(@D) --run $(SIGNOFF_RUNS)/aln_top$(HANDOFF_RUN_SUFFIX) \
+		--layout $(HANDOFF_TOP)/aln_top.gds $(HANDOFF_TOP)/6_final.def $(HANDOFF_TILE)/aln_tile.gds $(HANDOFF_TILE)/aln_tile.lef \
+			$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/aln_tile_$(corner).lib) \
 		--copy $(call handoff_copies,aln_top) \
-		--made aln_top.lef=$(TOP)/6_final.odb \
-			$(foreach corner,$(HANDOFF_CORNERS),aln_top_$(corner).lib=$(TOP)/6_final.odb,$(TOP)/6_final.spef,$(TILE)/aln_tile_$(corner).lib) \
+		--made aln_top.lef=$(HANDOFF_TOP)/6_final.odb \
+			$(foreach corner,$(HANDOFF_CORNERS),aln_top_$(corner).lib=$(HANDOFF_TOP)/6_final.odb,$(HANDOFF_TOP)/6_final.spef,$(HANDOFF_TILE)/aln_tile_$(corner).lib) \
 			$(call handoff_constraints,aln_top)
 
 # READ-BACK
@@ -543,6 +561,7 @@ handoff-check: export YOSYS_COMMAND = $(handoff_yosys)
 handoff-check: export LAYOUT_PYTHON = $(PYTHON_EXE)
 handoff-check:
 	python3 $(HANDOFF_FLOW)/check.py --handoff $(HANDOFF) --runs $(SIGNOFF_RUNS) --out $(HANDOFF_CHECK) \
+		--builds $(HANDOFF_BUILDS) --run-suffix '$(HANDOFF_RUN_SUFFIX)' \
 		--levels $(HANDOFF_LEVELS) --only $(HANDOFF_CHECK_PARTS)
 
 # CONTINUOUS INTEGRATION
@@ -593,7 +612,6 @@ signoff:
 # sources under $(ECO_SOURCE), whose design descriptions the ECO's sign-off
 # configurations read, and the copy's generators write its test cases again. The
 # released sources stay as they are, so that make signoff still builds release 1.0.
-ECO := build/eco1
 ECO_SOURCE := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCE_FILES := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py designs/*.json) design.json

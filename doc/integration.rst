@@ -341,10 +341,12 @@ two worst figures are added, whichever rail and place they come from.
   release-01 because each tile now counts with the power of its own
   testbench's full load (7.73 mW against 6.46 mW from the top's workload).
 - The top's figures are estimates, because the SRAMs' power comes from their
-  typical view. Sign-off's SRAM share of the top's power (about 48 mW) is
-  larger than their Liberty power in the project's own power check
-  (26.9 mW), and we have not found where the difference comes from, so the
-  drop is more likely high than low.
+  typical view. Sign-off counts each SRAM twice: at its Liberty power (26.9 mW
+  for the nine) and at the full-access figure of the top's limits
+  (``[power] macro_mw``: 2.5 mW for each 256x128 and 1.0 mW for the 256x32,
+  21.0 mW). In release-02 its macro power of 109.73 mW is the eight tiles at
+  7.727 mW each (61.82 mW), the SRAMs' Liberty power (26.91 mW) and those
+  21.0 mW. The top's power and drop are therefore high rather than low.
 - The first grid read 4.77% of 0.70 V on VDD (run top-04). The finer upper
   straps and the bump map above brought it to 1.46% (run top-05).
 
@@ -537,7 +539,12 @@ The port-register skew, measured at SS in release-02:
 
 Sign-off counts 5,411 of the top's registers as port registers, the tiles'
 broadcast stages among them, and its worst is a broadcast register of lane 6.
-The clock report counts the registers at the block's pins only.
+The clock report counts the registers at the block's pins only. The top's
+final stage prints a third figure ("port registers within 23.6 ps of the
+mean" at SS). Its set is every register in the fan-out of an input other than
+the clocks, ``scan_en`` and both resets included, and every register in the
+fan-in of an output, so it holds nearly all of the top's 5,415 registers and
+is a spread of the whole tree, not a port-register figure.
 
 The tile's pins have budgets of their own, also counted from the mean arrival
 at the tile's registers. The outside delay is the top's share between its
@@ -823,8 +830,10 @@ of the macros). These figures rest on them and are estimates:
 
 - Every path to or from an SRAM. Our SDC derates the SRAMs' delays by 10% in
   every analysis (1.10 late, 0.90 early).
-- The SRAMs' power, which sign-off takes at about 48 mW and the own check's
-  Liberty reading at 26.9 mW in every run.
+- The SRAMs' power: 26.9 mW from their Liberty in every run, to which
+  sign-off adds the full-access figures of the top's limits (21.0 mW), so it
+  takes them at 47.9 mW. Their Liberty power does not follow the accesses, so
+  only the access counts of the held-reset run show the clear's writes.
 - Sign-off's power of the top (117.9 mW) and with it the top's IR drop
   (12.2 mV on VDD, 10.7 mV on VSS) and the sum over both levels (15.4 mV).
 - The SRAMs' clock arrival, +17.2 to +35.1 ps from the top's mean at SS, the

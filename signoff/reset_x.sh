@@ -31,13 +31,18 @@ printf '%s\n' signoff/clock_gate_model.v "$source_root"/tb/models/*.sv "$source_
 # The synthesized netlists, whose scan outputs are still tied low, or with
 # RESET_X_NETLIST=final the final netlists of the layouts.
 cell_models "$work/cells.v"
+# The final netlists' scan outputs come off the stitched chains, whose tile ends
+# are datapath flops without a reset; func leaves scan_out unspecified, so there
+# its unknown edges are counted and reported, not judged.
+netlist_options=''
 case ${RESET_X_NETLIST:-synth} in
   synth)
     tile_source=$TILE_BUILD/synth/aln_tile.v
     top_source=$TOP_BUILD/synth/aln_top.v ;;
   final)
     tile_source=$TILE_BUILD/6_final.v
-    top_source=$TOP_BUILD/6_final.v ;;
+    top_source=$TOP_BUILD/6_final.v
+    netlist_options=+scan_out_unspecified ;;
   *)
     cannot_run "RESET_X_NETLIST is ${RESET_X_NETLIST}, not synth or final" ;;
 esac
@@ -54,11 +59,12 @@ printf '%s\n' "$work/cells.v" signoff/clock_gate_model.v "$source_root"/tb/model
 failed=0
 for source in rtl netlist; do
   simulator=$CHECK_SIM
-  [ $source = netlist ] && simulator=$CHECK_SIM_NETLIST
+  options=''
+  [ $source = netlist ] && simulator=$CHECK_SIM_NETLIST && options=$netlist_options
   for test in $tests; do
     log=$work/$source-$test.log
     start=$SECONDS
-    timeout 1800 bash -c "$simulator -f $work/$source.f --top reset_x_tb +test=$test" > "$log" 2>&1
+    timeout 1800 bash -c "$simulator -f $work/$source.f --top reset_x_tb +test=$test $options" > "$log" 2>&1
     status=$?
     seconds=$((SECONDS - start))
     [ $status -eq 124 ] && cannot_run "$source $test timed out, see $log"
@@ -79,6 +85,11 @@ for source in rtl netlist; do
     if [ "$core" -eq 0 ] || [ "$ring" -eq 0 ] || [ "$results" -eq 0 ]; then
       verdict=FAIL
       echo "reset_x: $source $test: nothing was checked in one domain, or no result was offered"
+    fi
+    if [ -n "$options" ]; then
+      unknown_scan=$(sed -nE 's/^RESET_X scan_out unknown on ([0-9]+) core edges, not judged$/\1/p' "$log" | tail -1)
+      [ -n "$unknown_scan" ] || cannot_run "$source $test gives no count of scan_out's unknown edges, see $log"
+      echo "reset_x: $source $test: scan_out unknown on $unknown_scan core edges, not judged"
     fi
     [ $verdict = FAIL ] && failed=$((failed + 1))
     echo "reset_x: $source $test: $core core and $ring ring edges checked, res_valid high on $results, $faults unknown, $seconds s, $verdict"

@@ -17,6 +17,14 @@ module reset_x_tb;
   longint results = 0;
   int faults = 0;
 
+  // On final netlists the tile chains end on datapath flops without a reset, so
+  // scan_out, which func leaves unspecified, is counted there and not judged.
+  bit scan_out_unspecified;
+  longint scan_out_unknown = 0;
+
+  initial
+    scan_out_unspecified = $test$plusargs("scan_out_unspecified");
+
   function automatic void fault(string message);
     faults++;
     if (faults <= REPORTED)
@@ -33,8 +41,12 @@ module reset_x_tb;
         if ($isunknown({bench.rect_ready, bench.img_ready, bench.res_valid}))
           fault($sformatf("rect_ready %b img_ready %b res_valid %b", bench.rect_ready, bench.img_ready,
                           bench.res_valid));
-        if ($isunknown(bench.scan_out))
-          fault($sformatf("scan_out %b", bench.scan_out));
+        if ($isunknown(bench.scan_out)) begin
+          if (scan_out_unspecified)
+            scan_out_unknown++;
+          else
+            fault($sformatf("scan_out %b", bench.scan_out));
+        end
         if (bench.res_valid === 1'b1) begin
           results++;
           if ($isunknown(bench.res_data))
@@ -64,8 +76,11 @@ module reset_x_tb;
     end
   end
 
-  final
+  final begin
+    if (scan_out_unspecified)
+      $display("RESET_X scan_out unknown on %0d core edges, not judged", scan_out_unknown);
     $display("RESET_X %0d core edges, %0d ring edges, %0d edges with res_valid, %0d faults", core_checked,
              ring_checked, results, faults);
+  end
 
 endmodule

@@ -47,6 +47,8 @@ class Check:
     def __init__(self, arguments):
         self.handoff = arguments.handoff
         self.runs = arguments.runs
+        self.builds = arguments.builds
+        self.run_suffix = arguments.run_suffix
         self.out = arguments.out
         self.levels = arguments.levels
         self.timer = shlex.split(os.environ.get("TIMER_COMMAND", ""))
@@ -104,7 +106,7 @@ class Check:
                    "--tech-lef", os.environ["TECH_LEF"], "--gds", self.file(level, f"{level}.gds"), "--top", level,
                    "--tech", os.path.join(os.environ["PLATFORM_DIR"], "KLayout", "asap7.lyt")]
         if level != "aln_tile":
-            command += ["--def", need(f"build/{level}/6_final.def")]
+            command += ["--def", need(os.path.join(self.builds, level, "6_final.def"))]
         log = os.path.join(self.out, f"{level}.lef_gds.log")
         merged = dict(os.environ)
         with open(log, "w") as file:
@@ -137,7 +139,7 @@ class Check:
     # NETLISTS AGAINST THE DATABASE
     def netlists(self, level):
         text = run(self.timer + [f"{SCRIPTS}/database_cells.tcl"], os.path.join(self.out, f"{level}.database.log"),
-                   {"HANDOFF_DATABASE": need(f"build/{level}/6_final.odb")})
+                   {"HANDOFF_DATABASE": need(os.path.join(self.builds, level, "6_final.odb"))})
         database = {name: int(count) for name, count in re.findall(r"^database_cells (\S+) (\d+)$", text, re.M)}
         ports = re.search(r"^database_ports signal (\d+) supply (\d+)$", text, re.M)
         if not database or not ports:
@@ -202,7 +204,8 @@ class Check:
             file.write(f"  {level} u_{level} ({', '.join(f'.{port}({port})' for port in ports)});\nendmodule\n")
 
         for corner in CORNERS:
-            environment = {"HANDOFF_LEVEL": level, "CORNERS": corner, "PORT_SDC": own_sdc,
+            environment = {"HANDOFF_LEVEL": level, "HANDOFF_BUILD": os.path.join(self.builds, level),
+                           "CORNERS": corner, "PORT_SDC": own_sdc,
                            "MACRO_LIB_FILES": os.environ["MACRO_LIB_FILES_ALL"] if level != "aln_tile" else ""}
             for other in CORNERS:
                 environment[f"TILE_LIB_{other.upper()}"] = os.path.join(self.handoff, "aln_tile", f"aln_tile_{other}.lib")
@@ -244,7 +247,7 @@ class Check:
     # of that corner stands in for the hand-off's, and each lies within the
     # offset that the constraints note of the mean.
     def timing(self, level):
-        report = json.load(open(need(os.path.join(self.runs, level, "report.json"))))
+        report = json.load(open(need(os.path.join(self.runs, level + self.run_suffix, "report.json"))))
         slack = {item["name"]: item["text"] for item in report["checks"]["slack"]["items"]}
         parasitics = {item["name"]: item["text"] for item in report["checks"]["parasitics"]["items"]}
         for mode in MODES:
@@ -306,6 +309,8 @@ def main():
     parser = argparse.ArgumentParser(description="Read every hand-off view back with another tool than its writer.")
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--runs", required=True, help="the folder of the full sign-off runs")
+    parser.add_argument("--builds", default="build", help="the folder of the levels' layouts")
+    parser.add_argument("--run-suffix", default="", help="added to each level's name for its sign-off run")
     parser.add_argument("--out", required=True)
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--only", nargs="*", default=["abstract", "netlists", "views", "timing"])
