@@ -17,6 +17,40 @@ the SRAMs' views are marked as estimates, because those views are typical
 only.
 
 
+Release 1.1
+===========
+
+Release 1.1 changes one behaviour of release 1.0, as a functional ECO on its
+routed layouts (runs eco-03 and release-03). In release 1.0 the synchronized
+core reset forced every clock gate open, so an aligner held in core reset with
+``core_clk`` running drew 121.1% of its full-load standard-cell power, and the
+rasterizer's clear wrote both coverage SRAMs in every cycle (eco-02). In
+release 1.1 a gate opens in reset only where a register behind it has a
+synchronous reset: the configuration's pending gate, the image writer's
+position gate, the rasterizer's clear gate and the ring's two gates. Every
+other gate, all 133 of each tile among them, opens on its enable alone, and
+the enables are low from the second reset cycle on. The clear writes only once
+the reset has ended.
+
+- Pins, pin order, outline, placement and clock trees are those of release
+  1.0. Tie cells and a few gates were added (10 cells in the tile, 103 at the
+  top), and no cell moved.
+- What the ports show after a reset changes in two places, both specified in
+  *Dresden-ALN interface* (sections Resets and Tile ports): a tile's
+  ``sc_score`` holds what the shadow chain held after the first reset cycle,
+  and the top's ``res_data`` holds through the reset until the next result.
+  No result changes, and ``rect_ready``, ``img_ready`` and ``res_valid`` are
+  as in release 1.0.
+- Power with the core held in reset, the clock running and the window a few
+  cycles into the reset, TT, standard cells: 5.4% of full load from both the
+  four-state and the random two-state start (3.78 of 69.87 mW), with no SRAM
+  access in the window. Release 1.0 drew 121.1% (84.63 mW) from the random
+  start and 95.2% in four states. A tile held in reset draws 0.10 mW, 1.4% of
+  its own full load.
+- Every other figure of these notes is release 1.0's. Release-03 repeats the
+  ones that the ECO can move (timing, power, drop) for release 1.1.
+
+
 Outline and pins
 ================
 
@@ -406,7 +440,8 @@ The two resets are independent (*Dresden-ALN interface*, section Resets):
      - core reset alone (``core_rst_n``)
      - ring reset alone (``ring_rst_n``)
    * - outputs in reset
-     - ``rect_ready``, ``img_ready`` and ``res_valid`` low
+     - ``rect_ready``, ``img_ready`` and ``res_valid`` low; ``res_data``
+       holds (release 1.1) until the first result after the reset
      - ``cfg_out`` shows 0 (bit 0 of the default word)
    * - traffic
      - every clip in flight ends, and every result not yet taken is lost,
@@ -817,9 +852,10 @@ The activity has its limits:
 - Sign-off's activity comes from a simulation without cell delays, so glitch
   power is left out.
 - Power is measured at TT only.
-- In a core reset every clock gate is forced open and the tiles' registers
-  without a reset load in every cycle, so power in reset is likely well above
-  idle. It has not been measured.
+- In a held core reset release 1.0 forced every clock gate open, and the
+  tiles' registers without a reset loaded in every cycle: 121.1% of full load
+  from a random two-state start, 95.2% in four states (eco-02). Release 1.1
+  draws 5.4% there (section Release 1.1).
 
 
 Estimates
