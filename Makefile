@@ -816,6 +816,29 @@ eco-signoff:
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
+# DRC WINDOWS
+# Sign-off's DRC checks a sample of each die's 10 um windows, and --seed draws
+# another. Each seed of each ECO level runs with its own output folder, and
+# drc-windows counts the distinct windows that the level's full run and its
+# seeds checked together.
+DRC_SEEDS ?= 1 2
+DRC_SEED_RUNS := build/drc-seeds
+DRC_DIE_aln_tile := 93.528 47.52
+DRC_DIE_aln_top := 525.312 226.8
+
+.PHONY: eco-drc-seeds drc-windows
+eco-drc-seeds:
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/aln_tile_eco1.toml --only drc --seed $$seed -j $(THREADS) --out $(DRC_SEED_RUNS)/aln_tile-eco1-seed$$seed || exit 1; \
+	  signoff run signoff/aln_top_eco1.toml --only drc --seed $$seed -j $(THREADS) --out $(DRC_SEED_RUNS)/aln_top-eco1-seed$$seed || exit 1; \
+	done
+
+drc-windows:
+	$(PYTHON_EXE) signoff/drc_windows.py --die $(DRC_DIE_aln_tile) \
+		--runs $(ECO_SIGNOFF_TILE) $(wildcard $(DRC_SEED_RUNS)/aln_tile-eco1-seed*)
+	$(PYTHON_EXE) signoff/drc_windows.py --die $(DRC_DIE_aln_top) \
+		--runs $(ECO_SIGNOFF_TOP) $(wildcard $(DRC_SEED_RUNS)/aln_top-eco1-seed*)
+
 # ECO OWN CHECKS
 # The project's own checks on the ECO's layouts and sign-off runs, with the
 # patched copy's bench. The four-state reset run takes the final netlists, and
