@@ -69,8 +69,9 @@ if len(sys.argv) != 3:
 results = {}
 for level, path in zip(LEVELS, sys.argv[1:]):
     name, worst, rails = drops(path)
-    if name != level:
-        could_not_run(f"{path} is the report of {name}, not of {level}")
+    # A variant of a level, such as the ECO's aln_tile-eco1, has the level's limits.
+    if name != level and not str(name).startswith(level + "-"):
+        could_not_run(f"{path} is the report of {name}, not of {level} or a variant of it")
     results[level] = (worst, rails, limit(level))
 
 # SUM OF THE LEVELS
