@@ -14,6 +14,21 @@ aln_tile,setup_slack_ns,0.042961
 aln_tile,synth_cells,15160
 aln_tile,timed_endpoints,16988
 aln_tile,wire_length_um,52730.4
+aln_tile-eco1,bench_cycles,10338
+aln_tile-eco1,bench_power_from_ns,51
+aln_tile-eco1,bench_power_to_ns,9710
+aln_tile-eco1,cell_area_um2,2611.61
+aln_tile-eco1,core_area_um2,4293.29
+aln_tile-eco1,die_area_um2,4444.45
+aln_tile-eco1,excepted_endpoints,0
+aln_tile-eco1,exceptions,1
+aln_tile-eco1,hold_slack_ns,0.008225
+aln_tile-eco1,period_ns,0.943
+aln_tile-eco1,power_mw,7.72689
+aln_tile-eco1,setup_slack_ns,0.042961
+aln_tile-eco1,synth_cells,15168
+aln_tile-eco1,timed_endpoints,16988
+aln_tile-eco1,wire_length_um,52734.3
 aln_top,bench_clip_cycles,5122
 aln_top,bench_lags_h,16
 aln_top,bench_power_from_ns,7831
@@ -32,3 +47,21 @@ aln_top,setup_slack_ns,0.044995
 aln_top,synth_cells,19306
 aln_top,timed_endpoints,31102
 aln_top,wire_length_um,329910
+aln_top-eco1,bench_clip_cycles,5122
+aln_top-eco1,bench_lags_h,16
+aln_top-eco1,bench_power_from_ns,7831
+aln_top-eco1,bench_power_to_ns,22321
+aln_top-eco1,cell_area_um2,5048.75
+aln_top-eco1,clip_cycles_margin,38
+aln_top-eco1,core_area_um2,115910
+aln_top-eco1,die_area_um2,119141
+aln_top-eco1,excepted_endpoints,476
+aln_top-eco1,exceptions,11
+aln_top-eco1,hold_slack_ns,0.009221
+aln_top-eco1,max_delays_ns,0.943
+aln_top-eco1,period_ns,0.943
+aln_top-eco1,power_mw,117.891
+aln_top-eco1,setup_slack_ns,0.044992
+aln_top-eco1,synth_cells,19201
+aln_top-eco1,timed_endpoints,31102
+aln_top-eco1,wire_length_um,329794
