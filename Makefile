@@ -561,7 +561,7 @@ handoff-check: export YOSYS_COMMAND = $(handoff_yosys)
 handoff-check: export LAYOUT_PYTHON = $(PYTHON_EXE)
 handoff-check:
 	python3 $(HANDOFF_FLOW)/check.py --handoff $(HANDOFF) --runs $(SIGNOFF_RUNS) --out $(HANDOFF_CHECK) \
-		--builds $(HANDOFF_BUILDS) --run-suffix '$(HANDOFF_RUN_SUFFIX)' \
+		--builds $(HANDOFF_BUILDS) --run-suffix='$(HANDOFF_RUN_SUFFIX)' \
 		--levels $(HANDOFF_LEVELS) --only $(HANDOFF_CHECK_PARTS)
 
 # CONTINUOUS INTEGRATION
