@@ -244,8 +244,12 @@ class Check:
     # NETLIST, PARASITICS AND CONSTRAINTS AGAINST SIGN-OFF
     # The worst slack of each mode and corner, as sign-off reported it. Where
     # sign-off's worst path starts or ends at a port, its own reference register
-    # of that corner stands in for the hand-off's, and each lies within the
-    # offset that the constraints note of the mean.
+    # of that corner stands in for the hand-off's. Sign-off picks that register
+    # with one corner loaded, and both are picked by the mean of the early and
+    # late arrival, while a setup budget counts from the late one and a hold
+    # budget from the early one. The timer gives both arrivals at both pins, and
+    # a port path may differ by twice the larger of their distance and ours
+    # from the mean.
     def timing(self, level):
         report = json.load(open(need(os.path.join(self.runs, level + self.run_suffix, "report.json"))))
         slack = {item["name"]: item["text"] for item in report["checks"]["slack"]["items"]}
@@ -262,10 +266,23 @@ class Check:
                 reference_values = dict(pair.split() for pair in reference.group(1).split(", "))
                 for corner in CORNERS:
                     offsets[corner] = max(offsets[corner], abs(float(mean_values[corner]) - float(reference_values[corner])))
+            ours = dict(re.findall(r"^# (\S+): reference (\S+) at ", notes, re.M))
             for corner, tag in CORNERS.items():
+                effective = need(os.path.join(self.runs, level + self.run_suffix, "timing", mode, tag, "effective.sdc"))
+                theirs = {}
+                for clock, pin in re.findall(r"-clock \[get_clocks \{(\S+)\}\] .*?-reference_pin \[get_pins \{(\S+)\}\]",
+                                             open(effective).read()):
+                    theirs.setdefault(clock, set()).add(pin)
+                pairs = []
+                for clock, pins in sorted(theirs.items()):
+                    if clock not in ours:
+                        raise CouldNotRun(f"{constraints} notes no reference of {clock}, which {effective} uses")
+                    pairs += [(clock, ours[clock], pin) for pin in sorted(pins)]
                 environment = {"HANDOFF_LEVEL": level, "HANDOFF_LIBS": " ".join(self.libraries(level, corner)),
                                "HANDOFF_NETLIST": self.file(level, f"{level}.v"),
-                               "HANDOFF_SPEF": self.file(level, f"{level}_{corner}.spef"), "HANDOFF_SDC": constraints}
+                               "HANDOFF_SPEF": self.file(level, f"{level}_{corner}.spef"), "HANDOFF_SDC": constraints,
+                               "HANDOFF_REFERENCE_PINS": " ".join(f"{clock} {pin}" for pair in pairs
+                                                                  for clock, pin in (pair[:2], (pair[0], pair[2])))}
                 log = os.path.join(self.out, f"{level}.timing.{mode}.{corner}.log")
                 text = run(self.sta + [f"{SCRIPTS}/signoff_timing.tcl"], log, environment)
                 reading = re.search(r"signoff_timing: constraints\n(.*?)signoff_timing: constraints read", text, re.S)
@@ -273,6 +290,17 @@ class Check:
                 annotation = re.search(r"signoff_timing: (\d+) nets, (\d+) loaded drivers without parasitics", text)
                 if not reading or not result or not annotation:
                     raise CouldNotRun(f"no result in {log}")
+                arrivals = {(clock, pin): (float(early), float(late)) for clock, pin, early, late in
+                            re.findall(r"^signoff_timing: arrival of (\S+) at (\S+) early (\S+) late (\S+) ps$", text, re.M)}
+                distance = 0.0
+                for clock, mine, sign_off in pairs:
+                    if (clock, mine) not in arrivals or (clock, sign_off) not in arrivals:
+                        raise CouldNotRun(f"no clock arrival of {clock} at {mine} or {sign_off} in {log}")
+                    for edge in (0, 1):
+                        distance = max(distance, abs(arrivals[(clock, mine)][edge] - arrivals[(clock, sign_off)][edge]))
+                self.rows.append((level, f"SDC and SPEF {mode} {corner}",
+                                  "sign-off's reference registers from ours (ps), not compared", f"{distance:.2f}", "-", "-",
+                                  f"{len(pairs)} reference pins of sign-off; ours {offsets[corner]:.1f} ps from the mean"))
                 messages = [line for line in reading.group(1).splitlines() if re.match(r"(Warning|Error)", line)]
                 self.record(level, f"SDC {mode} {corner}", "messages while reading", len(messages), 0, not messages,
                             messages[0] if messages else "")
@@ -292,7 +320,7 @@ class Check:
                         raise CouldNotRun(f"sign-off reports no {side} slack for {mode} {tag}")
                     worst[side], ports[side] = min(values)
                 for side, value in (("setup", float(result.group(1))), ("hold", float(result.group(2)))):
-                    tolerance = 0.5 + (2 * offsets[corner] if ports[side] else 0.0)
+                    tolerance = 0.5 + (2 * max(offsets[corner], distance) if ports[side] else 0.0)
                     self.record(level, f"SDC and SPEF {mode} {corner}", f"worst {side} slack (ps)", f"{value:.2f}",
                                 f"{worst[side]:.2f}", abs(value - worst[side]) <= tolerance,
                                 f"within {tolerance:.1f} ps" + (", a port path" if ports[side] else ""))

@@ -35,3 +35,20 @@ foreach name [lrange [split [string range $annotation [string first $found $anno
 }
 puts "signoff_timing: [llength [get_nets -hierarchical *]] nets, $unannotated loaded drivers without parasitics"
 puts [format "signoff_timing: setup %.2f ps, hold %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# REFERENCE REGISTERS
+# The early and late clock arrival at each pair of clock and pin named. Port
+# budgets count from the late arrival for setup and from the early one for hold.
+foreach {clock name} $::env(HANDOFF_REFERENCE_PINS) {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "no pin $name"
+  }
+  sta::redirect_string_begin
+  report_arrival -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    error "no rising arrival of $clock at $name in:\n$text"
+  }
+  puts [format "signoff_timing: arrival of %s at %s early %.2f late %.2f ps" $clock $name $early $late]
+}
