@@ -206,7 +206,7 @@ No serious fault was found, and the plan carries the fixes below.
        control registers take their reset through the tile gate.
      - equivalence and RTL checks of the ECO'd tile (``aln_tile-eco1``)
        against the patched RTL, and the held-reset power run with every tile
-       gate closed
+       gate closed (runs eco-03 and release-03)
    * - E2
      - The rasterizer's clear writes both coverage SRAMs in every cycle of a
        held reset (``clearing`` is set in reset and
@@ -219,15 +219,16 @@ No serious fault was found, and the plan carries the fixes below.
        the reset is unchanged. The SRAMs' power in a held reset is reported.
      - ``core_reset``, ``realign`` and ``reset_ahead``, with ``rect_ready``
        held low through the clear and, in ``core_reset``, an access in the
-       first cycle after the reset. The held-reset run counts the SRAM
-       accesses.
+       first cycle after the reset (bench of ``aln_top-eco1``, release-03).
+       The held-reset run counts the SRAM accesses (eco-02 before the change,
+       release-03 after it).
    * - E3
      - The top testbench already has twelve runs, the most that sign-off
        takes, so a held-reset run cannot join its list.
      - minor
      - The held-reset run belongs to the project's power check.
      - the power check, which runs it on the final netlists and requires
-       ``BENCH PASS``
+       ``BENCH PASS`` (eco-02, release-03)
    * - E4
      - In four states the SRAM models' unknown read data, which release 1.0
        loads in every reset cycle, keeps most of the datapath unknown, so the
@@ -235,4 +236,4 @@ No serious fault was found, and the plan carries the fixes below.
      - minor
      - Release 1.0's held-reset figure is taken from the random two-state
        start and recorded, not judged.
-     - the measurement run on release 1.0, a record only
+     - the measurement run on release 1.0, a record only (eco-02)

@@ -73,9 +73,9 @@ What changed
    * - cells moved or removed
      - 0
      - 0
-   * - nets routed again
-     - 15
-     - 173
+   * - nets unrouted and routed again
+     - 15, every one of them with a new wire length
+     - 173, 168 of them with a new wire length
    * - router violations
      - 0
      - 0
