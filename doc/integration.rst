@@ -48,7 +48,15 @@ the reset has ended.
   start and 95.2% in four states. A tile held in reset draws 0.10 mW, 1.4% of
   its own full load.
 - Every other figure of these notes is release 1.0's. Release-03 repeats the
-  ones that the ECO can move (timing, power, drop) for release 1.1.
+  ones that the ECO can move for release 1.1: sign-off's setup and hold slack
+  are unchanged at SS and FF (tile +43.0 and +8.2 ps, top +45.0 and +9.2 ps;
+  at TT the tile's setup rose from +176.0 to +186.0 ps and the top's fell from
+  +195.3 to +194.0 ps), the static drop is unchanged (tile 3.16 mV, top
+  12.21 mV, 15.37 mV summed), and sign-off's power is 7.727 mW for the tile
+  and 117.89 mW for the top (117.93 mW in release 1.0), an estimate.
+- The views of release 1.1 come from ``make handoff RELEASE=1.1`` into
+  ``build/handoff-1.1/``, with the same files and names as those of release
+  1.0.
 
 
 Outline and pins
