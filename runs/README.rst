@@ -225,9 +225,46 @@ run reported them. Each run has a short record beside this file.
      - 0
      - 0
      - flat +42.4 ps, IR 15.4 mV (2.44% of 0.63 V) in all
+   * - eco-02
+     - aln_top
+     - held core reset on release 1.0's final netlists, power check only; recorded, not judged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 121.1% of full load from the random start (84.63 mW), 95.2% in four states; coverage SRAMs written in every cycle
+   * - eco-03
+     - both
+     - reset-gating ECO on the released routed databases, working build; sign-off of the ECO configurations
+     - +36.1 / +37.4 (flow)
+     - 0
+     - +8.8 / +8.8 (FF, flow)
+     - 0
+     - 0 router violations
+     - tile 10 cells added, 8 pins tied, 15 nets rerouted; top 103 added, 85 tied, 173 rerouted; none moved
+   * - release-03
+     - both
+     - clean clone of d453006: make signoff (release 1.0, every recorded figure equal), make eco, sign-off of both ECO configurations with the record and with --release; SIGNOFF PASS in all six runs; hand-off of release 1.1 read back
+     - +43.0 / +45.0
+     - 0
+     - +8.2 / +9.2 (FF)
+     - 0
+     - 0
+     - held reset 5.4% of full load (release 1.0 121.1%); IR 15.37 mV in all; cells added 10 / 103
+   * - drc-01
+     - both
+     - sign-off's DRC with seeds 1 and 2 on the ECO'd layouts, beside the default sample
+     - 
+     - 
+     - 
+     - 
+     - 0 in every window checked
+     - tile 48 of 50 windows (96%); top 425 of 1,219 (34.9%), under the 90% asked
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
 ``aln_tile_routed.png`` and ``aln_top_routed.png`` are made from the final
-databases. Short excerpts of the sign-off runs' printed summaries are kept in
+databases, ``aln_tile_eco1_routed.png`` and ``aln_top_eco1_routed.png`` from
+those of the ECO (release-03). Short excerpts of the sign-off runs' printed summaries are kept in
 ``signoff-excerpts/``.
