@@ -143,8 +143,10 @@ enable, which no longer reads the reset; in release 1.1 the worst runs from
 figure, 1.3 ps lower.
 
 The top's surviving mutants on the patched design are mutant 9 (all), which
-holds ``rast_clear`` at 1 in ``cov_access``, and mutants 93 and 95
-(control) in the ring's reset logic, as in eco-03.
+holds ``rast_clear`` at 1 in ``cov_access``, and the control mutants 93,
+which inverts the ring's reset in the logic of ``u_ring.first_clock``, and
+95, which holds a reset at 1 in the read-pending logic of the SRAM wrapper
+(``rst_n & rd_en``), as in eco-03.
 
 Own checks on the ECO'd layouts
 -------------------------------
