@@ -582,6 +582,8 @@ ci-function:
 	$(MAKE) eco-source
 	signoff run signoff/aln_tile_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI)/aln_tile-eco1-function
 	signoff run signoff/aln_top_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI)/aln_top-eco1-function
+	$(MAKE) gate-check SIMULATION_CHECKS=$(CI)/own_checks
+	$(MAKE) gate-check SIMULATION_CHECKS=$(CI)/eco_own_checks CHECK_SOURCE=$(ECO_SOURCE)
 
 ci-layout:
 	$(MAKE) aln_tile-place aln_tile-equiv-place aln_tile-views aln_top-place
@@ -914,13 +916,13 @@ ir-split:
 
 # OWN CHECKS
 # Scan shift through every chain, the four-state reset run and the power ratios,
-# on whatever netlists the flow has written. The simulations run on 4 threads
-# beside the layout jobs.
+# on whatever netlists the flow has written, and the gate check on the RTL. The
+# simulations run on 4 threads beside the layout jobs.
 CHECK_THREADS ?= 4
 SIMULATION_CHECKS := build/own_checks
 
-.PHONY: own-checks scan-shift reset-x power-ratio
-own-checks: scan-shift reset-x power-ratio
+.PHONY: own-checks scan-shift reset-x power-ratio gate-check
+own-checks: scan-shift reset-x power-ratio gate-check
 
 scan-shift:
 	signoff/scan_shift.sh $(SIMULATION_CHECKS)/scan_shift
@@ -933,5 +935,11 @@ reset-x:
 # gives its limit.
 power-ratio:
 	signoff/power_ratio.sh $(SIMULATION_CHECKS)/power_ratio
+
+# Every clock gate and SRAM read register of the top against the plan's gate
+# table, from watchers bound into the RTL, which sign-off's testbench may not
+# hold, and the SRAM accesses per clip. It takes the bench from CHECK_SOURCE.
+gate-check:
+	signoff/gate_check.sh $(SIMULATION_CHECKS)/gate_check
 
 include tools/tools.mk

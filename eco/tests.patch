@@ -157,6 +157,21 @@ diff -ruN a/model/gen_tile_cases.py b/model/gen_tile_cases.py
  
  
  def main():
+diff -ruN a/tb/aln_gate_check.sv b/tb/aln_gate_check.sv
+--- a/tb/aln_gate_check.sv
++++ b/tb/aln_gate_check.sv
+@@ -1,8 +1,9 @@
+ // Clock-gate and SRAM-access checks of the top, bound into the design for the gate-check testbench.
+ 
+ package aln_gate_check_settings;
+-  // Release 1.0: every gate opens in each reset cycle of its unit.
+-  localparam bit HELD_RESET_QUIET = 1'b0;
++  // Release 1.1: only the gates of registers with a reset open in reset, and the coverage pair stands still
++  // from the second reset cycle on.
++  localparam bit HELD_RESET_QUIET = 1'b1;
+ endpackage
+ 
+ package aln_gate_pkg;
 diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
 --- a/tb/aln_tb.sv
 +++ b/tb/aln_tb.sv
