@@ -821,8 +821,9 @@ eco-signoff:
 # DRC WINDOWS
 # Sign-off's DRC checks a sample of each die's 10 um windows, and --seed draws
 # another. Each seed of each ECO level runs with its own output folder, and
-# drc-windows counts the distinct windows that the level's full run and its
-# seeds checked together.
+# drc-windows gives the share of each ECO'd die's windows, and of its routed
+# signal wire, that the level's full run and its seeds checked together, judged
+# at 90% of the wire.
 DRC_SEEDS ?= 1 2
 DRC_SEED_RUNS := build/drc-seeds
 DRC_DIE_aln_tile := 93.528 47.52
@@ -836,9 +837,9 @@ eco-drc-seeds:
 	done
 
 drc-windows:
-	$(PYTHON_EXE) signoff/drc_windows.py --die $(DRC_DIE_aln_tile) \
+	$(PYTHON_EXE) signoff/drc_windows.py --die $(DRC_DIE_aln_tile) --def $(ECO_TILE)/6_final.def --min-wire-pct 90 \
 		--runs $(ECO_SIGNOFF_TILE) $(wildcard $(DRC_SEED_RUNS)/aln_tile-eco1-seed*)
-	$(PYTHON_EXE) signoff/drc_windows.py --die $(DRC_DIE_aln_top) \
+	$(PYTHON_EXE) signoff/drc_windows.py --die $(DRC_DIE_aln_top) --def $(ECO_TOP)/6_final.def --min-wire-pct 90 \
 		--runs $(ECO_SIGNOFF_TOP) $(wildcard $(DRC_SEED_RUNS)/aln_top-eco1-seed*)
 
 # ECO OWN CHECKS
