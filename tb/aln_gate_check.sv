@@ -25,7 +25,8 @@ package aln_gate_pkg;
   localparam int LAG_PRODUCT = 10;
   localparam int LAG_ACCUMULATOR = 11;
   localparam int LAG_SHADOW = 12;
-  localparam int KINDS = 13;
+  localparam int INPUT = 13;
+  localparam int KINDS = 14;
 
   int    cells = 0;
   string cell_name [MAX_CELLS];
@@ -128,6 +129,8 @@ package aln_gate_pkg;
       cell_kind[id] = CAPTURE;
     end else if (has(path, "u_config.u_pending_gate")) begin
       cell_kind[id] = PENDING;
+    end else if (has(path, "u_rasterizer.u_gate_entry") || has(path, "u_image_writer.u_port_gate")) begin
+      cell_kind[id] = INPUT;
     end
     if (has(path, ".u_bc1."))
       cell_delay[id] = 1;
@@ -199,11 +202,16 @@ module aln_gate_checker (
   input int   clips,
   input int   windows,
   input int   results,
-  input int   results_taken
+  input int   results_taken,
+  input logic res_valid,
+  input logic res_ready,
+  input logic [63:0] res_data
 );
   import aln_gate_pkg::*;
 
   localparam int HISTORY = 4;
+  localparam int QUIET_AFTER = 100;       // cycles from the last result until every gate is closed
+  localparam int SUMMARY_AFTER = 900;     // within the testbench's tail of 1,000 cycles
   localparam int NO_EVENT = 1000;
   localparam bit QUIET = aln_gate_check_settings::HELD_RESET_QUIET;
 
@@ -223,6 +231,8 @@ module aln_gate_checker (
   int   since_ring_event = NO_EVENT;      // core_clk edges since a ring edge that flipped the update toggle
   bit   ring_armed = 1'b0;
   bit   ring_out_before = 1'b0;           // the ring was out of reset on its last edge
+  longint quiet_from = -1;                // every unit is idle from this core cycle on
+  int   flagged_axes = 0;                 // edge flags of the results taken
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)
@@ -287,6 +297,8 @@ module aln_gate_checker (
     core_cycles++;
     if (since_ring_event < NO_EVENT)
       since_ring_event++;
+    if (res_valid === 1'b1 && res_ready === 1'b1 && core_rst_n === 1'b1)
+      flagged_axes += int'(res_data[56]) + int'(res_data[57]);
   end
 
   // MID-CYCLE
@@ -357,6 +369,12 @@ module aln_gate_checker (
         if (unit_count == 0 && cell_ena[id] !== 1'b0 && cell_ena[id] !== 1'b1)
           complain($sformatf("%s unknown outside reset", cell_name[id]));
 
+        // Once the last result has left and no traffic is offered, every unit is idle. The input registers of
+        // the rectangle and image streams load whenever their port is ready, so their gates stay open.
+        if (quiet_from >= 0 && core_cycles >= quiet_from && cell_ena[id] !== 1'b0 && cell_kind[id] != INPUT)
+          complain($sformatf("%s %s %0d cycles after the last result, with no traffic", cell_name[id],
+                             level(cell_ena[id]), core_cycles - quiet_from + QUIET_AFTER));
+
         if (cell_tile[id] >= 0) begin
           all_count[cell_tile[id]][cell_kind[id]]++;
           if (cell_ena[id] === 1'b1)
@@ -392,8 +410,8 @@ module aln_gate_checker (
 
   // ACCESSES PER CLIP
   // In a run whose only core reset is the first, every clip passes every unit once, and the plan's accesses per
-  // clip add up: 256 template writes by the blur, 240 and 160 image writes by the writer per window, and at most
-  // 4 score reads by the peak fit, which skips a neighbour outside the enabled window.
+  // clip add up: 256 template writes by the blur, 240 and 160 image writes by the writer per window, and 4 score
+  // reads by the peak fit, less the two of each axis that the result flags as an edge.
   int core_resets = 0;
 
   always @(negedge core_rst_n)
@@ -414,15 +432,17 @@ module aln_gate_checker (
       complain($sformatf("%s %0d, %s %0d", what, seen, bound, expected));
   endfunction
 
-  // The summary comes once every result is taken, ahead of the testbench's last line.
+  // The counts come once every result is taken, and the summary ahead of the testbench's last line.
   initial begin
     wait (results > 0 && results_taken == results);
+    quiet_from = core_cycles + QUIET_AFTER;
     if (core_resets == 1 && results == clips) begin
       count_check("template writes", total("u_tmpl_a", "u_tmpl_b", 1'b1), 256 * longint'(clips), 1'b0);
       count_check("even image writes", total("u_img_even_a", "u_img_even_b", 1'b1), 240 * longint'(windows), 1'b0);
       count_check("odd image writes", total("u_img_odd_a", "u_img_odd_b", 1'b1), 160 * longint'(windows), 1'b0);
-      count_check("score reads", total("u_score", "", 1'b0), 4 * longint'(clips), 1'b1);
+      count_check("score reads", total("u_score", "", 1'b0), 4 * longint'(clips) - 2 * longint'(flagged_axes), 1'b0);
     end
+    repeat (SUMMARY_AFTER) @(posedge core_clk);
     $display("GATE_CHECK %s: %0d gates, %0d SRAM macros, %0d core cycles, %0d ring edges, %0d read-register openings, %0d pending openings, %0d errors",
              test, cells, macros, judged_cycles, ring_judged, capture_opens, pending_opens, errors);
   end
@@ -435,4 +455,5 @@ bind fakeram7_256x32 aln_macro_watch u_macro_watch (.clk(clk), .ce_in(ce_in), .w
 bind aln_tb aln_gate_checker u_gate_checker (.core_clk(core_clk), .ring_clk(ring_clk), .core_rst_n(core_rst_n),
                                              .ring_rst_n(ring_rst_n), .cfg_load(cfg_load), .scan_en(scan_en),
                                              .clips(clips), .windows(windows), .results(results),
-                                             .results_taken(result_next));
+                                             .results_taken(result_next), .res_valid(res_valid),
+                                             .res_ready(res_ready), .res_data(res_data));
