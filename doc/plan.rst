@@ -395,7 +395,7 @@ words per compute cycle, and two image words per fill cycle.
      - 99%
    * - score, unload and peak fit
      - 1
-     - 256 writes, 4 reads
+     - 256 writes, 4 reads (2 fewer on each axis flagged as an edge)
      - 5%
 
 The image read path carries 2 x 128 = 256 bits a cycle into the row select and
@@ -1502,6 +1502,44 @@ files are written. Its runs:
        passes the pipeline alone
 
 Besides the testbench: a scan shift simulation through every chain, a
-four-state simulation in which no control output is unknown after reset, flat
-timing across the hierarchy, and a check of each target that sign-off does not
-measure. What was run, and its figures, is recorded in runs/.
+four-state simulation in which no control output is unknown after reset, a
+gate check, flat timing across the hierarchy, and a check of each target that
+sign-off does not measure. What was run, and its figures, is recorded in runs/.
+
+The gate check runs six of the top's runs (``workload``, ``core_reset``,
+``ring_reset``, ``reset_ahead``, ``config_change`` and ``realign``) with a
+watcher bound to every ICG cell and SRAM macro of the RTL. Sign-off's
+testbench may not reach inside the design, so this is one of the project's
+own checks. In every cycle it requires:
+
+- each gate's test enable to equal ``scan_en``,
+- each gate to be open in every reset cycle of its unit (release 1.1: only the
+  five gates that open in reset, every other gate closed from the second
+  reset cycle on, and no access of the coverage pair there),
+- every lag of a tile to open each kind of gate in the same cycles,
+- an SRAM read register's gate to open exactly in the cycle after a read that
+  its wrapper took outside reset (in release 1.1 also in the first reset
+  cycle),
+- the ring's shift gate to open on every ring edge without ``cfg_load`` and
+  its holding gate on every edge with it, and the pending configuration's gate
+  to open outside reset only to take a flip of the update toggle, 2 to 5 core
+  cycles after it, or right after a core reset,
+- every gate but those of the two streams' input registers, which load
+  whenever their port is ready, to be closed from 100 cycles after the last
+  result.
+
+In the runs without a second core reset it also counts the accesses of the
+table under Memories: 256 template writes per clip, 240 and 160 image writes
+per window, and 4 score reads per clip, 2 fewer on each axis flagged as an
+edge.
+
+The four-state simulation runs the testbench and judges, from the fourth edge
+after each release of a reset, ``rect_ready``, ``img_ready`` and ``res_valid``
+in every core cycle, ``res_data`` in every cycle with ``res_valid`` high, and
+``cfg_out`` on every ring edge. These are the outputs whose value after a
+reset *Dresden-ALN interface* specifies. ``scan_out`` is judged on the RTL
+only. In ``func`` it shows the last flop of each scan chain, and on the final
+netlists the chains end on datapath flops without a reset, which keep an
+unknown value until data reaches them. The interface leaves ``scan_out``
+unspecified in ``func``, so on the final netlists its unknown edges are counted
+and reported, not judged.
