@@ -261,6 +261,24 @@ run reported them. Each run has a short record beside this file.
      - 
      - 0 in every window checked
      - tile 48 of 50 windows (96%); top 425 of 1,219 (34.9%), under the 90% asked
+   * - bench-05
+     - aln_top
+     - gate check on the RTL of both releases; survivors of sign-off's top draws (default, seeds 1 to 3) replayed in it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 33 of 50 survivors caught; sign-off's figures unchanged
+   * - drc-02
+     - both
+     - sign-off's DRC with seeds 3 and 4 on the ECO'd top; windows placed on the die and weighed by signal wire
+     - 
+     - 
+     - 
+     - 
+     - 0 in every window checked
+     - signal wire checked: tile 98.0%, top 90.6% (532 of 1,219 windows)
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
