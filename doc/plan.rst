@@ -1444,7 +1444,8 @@ result bit-exact against the model. Its runs are chosen with ``+test=NAME``:
      - rectangles back to back in one word and one column, rectangles outside
        the clip and of zero area, saturation, empty clips
    * - ``realign``
-     - a core reset in mid-window with the image sender going on
+     - a core reset in mid-window with the image sender going on, at beat 137
+       of window 3, while the feeder reads clip 2 from the A buffers
    * - ``reset_ahead``
      - a core reset while clip 1 is correlated, clip 2 is in a template
        buffer, clip 3 in a coverage buffer and the rectangle sender inside

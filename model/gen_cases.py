@@ -605,12 +605,12 @@ def case_peaks(lags_h):
 def case_realign(lags_h):
     rng = Random(1010)
     case = Case("realign", lags_h, stalls=(0, 20, 0))
-    for index in range(3):
-        if index == 2:
+    for index in range(5):
+        if index == 4:
             case.start_segment()
         rects, image = realistic_clip(rng, lags_h, interior_lag(rng, lags_h))
         case.clip(rects, image)
-    case.reset_window = 1
+    case.reset_window = 3
     case.reset_beat = 137
     return case
 
