@@ -59,7 +59,7 @@ drawn are those in the table.
      - 30 / 20 of 30 / 20 in every draw
    * - top, default
      - 28 / 15; caught 9, 29, 93, 95, 103, 105, 106; none left
-     - 29 / 18; caught 93; left 9, 95
+     - 29 / 18; caught 93, 95; left 9
    * - top, seed 1
      - 25 / 16; caught 2, 7, 19, 95, 102, 103; left 6, 18, 105
      - 27 / 17; caught 6, 7, 95, 101; left 18, 103
@@ -70,11 +70,17 @@ drawn are those in the table.
      - 23 / 17; caught 5, 14, 16, 90, 92, 93; left 0, 2, 6, 8
      - 24 / 20; caught 5, 14; left 0, 2, 6, 8
 
-Sign-off's figures do not move, because its testbench did not change. The
+Mutant 95 of release 1.1's default draw was caught only after the realign
+run's core reset moved to window 3, where the feeder reads the A buffers
+(before, every run reset the core while it read the B buffers). The other
+replays were run before that change and again after it for the survivors.
+
+Sign-off's figures do not move, because its testbench checks the same
+things, apart from the longer realign run, which was not drawn again. The
 top's seed-1 draw of release 1.0 (83.3% of all) and both seed-3 draws (76.7%
 and 80%) are under sign-off's bar of 85%, which binds on the default draw
-only. With the gate check 33 of the 50 survivors are caught (23 of 31 in
-release 1.0 and 10 of 19 in release 1.1).
+only. With the gate check 34 of the 50 survivors are caught (23 of 31 in
+release 1.0 and 11 of 19 in release 1.1).
 
 What caught them, with the first failing line (draws named as in the table):
 
@@ -90,7 +96,9 @@ What caught them, with the first failing line (draws named as in the table):
   enable 1, scan_en 0``
 - the read registers (release 1.0 default 29, seed 1 95 and seed 2 108 in
   both releases): ``u_score.u_capture_gate ... open, expected closed as the
-  cycle after a read``
+  cycle after a read``, and in release 1.1 the second reset cycle (default
+  95, in ``realign``): ``u_img_odd_a.u_capture_gate ... open in reset cycle
+  2, expected closed``
 - the pending configuration (default 93, seed 1 7, seed 2 91 and seed 3 14,
   in both releases), the ring reset in ``u_ring.first_clock`` among them:
   ``u_config.u_pending_gate ... open 23 core edges after the last toggle
@@ -117,11 +125,6 @@ Survivors left
      - changes an access that the plan specifies, but neither the ports nor
        the macro pins show which access was decided before the reset; no
        test
-   * - 1.1 default 95
-     - the reset held at 1 in ``u_img_odd_a``'s read-pending logic
-     - the gate check would see the read register open in the second reset
-       cycle, but no run resets the core while the feeder reads image buffer
-       A; no test
    * - 1.0 seed 1 6
      - ``accumulate_first`` of tile 6 keeps its value on the first reset edge
      - in release 1.0 the accumulators load in reset, and the first slot after
@@ -149,5 +152,8 @@ Survivors left
        the saturation is the same. Sign-off did not finish the proof.
    * - seed 3 6 (both releases)
      - bit 1 of the feeder's row offset inverted in its wait stage
-     - not understood. The change should move the selected image rows by two,
-       yet every run of the testbench passes with it; this stays open.
+     - changes no result. The offset selects the template row and the image
+       rows that it meets alike, so the change swaps rows 0 and 2, and 1 and
+       3, of every four together, and every lag adds the same products in
+       another order. The testbench's exact results in all twelve runs hold
+       this.
