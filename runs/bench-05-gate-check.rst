@@ -76,7 +76,9 @@ run's core reset moved to window 3, where the feeder reads the A buffers
 replays were run before that change and again after it for the survivors.
 
 Sign-off's figures do not move, because its testbench checks the same
-things, apart from the longer realign run, which was not drawn again. The
+things. With the longer realign run, CI's mutant check at commit ``c3ebb48``
+drew release 1.0's default draw again: 28 / 15 with the same seven survivors,
+and 33.1 s of simulation for the twelve runs. The
 top's seed-1 draw of release 1.0 (83.3% of all) and both seed-3 draws (76.7%
 and 80%) are under sign-off's bar of 85%, which binds on the default draw
 only. With the gate check 34 of the 50 survivors are caught (23 of 31 in
