@@ -272,13 +272,13 @@ run reported them. Each run has a short record beside this file.
      - 33 of 50 survivors caught; sign-off's figures unchanged
    * - drc-02
      - both
-     - sign-off's DRC with seeds 3 and 4 on the ECO'd top; windows placed on the die and weighed by signal wire
+     - sign-off's DRC with seeds 3 to 6 on the ECO'd top; windows placed on the die and weighed by signal wire
      - 
      - 
      - 
      - 
      - 0 in every window checked
-     - signal wire checked: tile 98.0%, top 90.6% (532 of 1,219 windows)
+     - signal wire checked: tile 98.0%, top 93.4% (607 of 1,219 windows)
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
