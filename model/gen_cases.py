@@ -17,6 +17,7 @@ PLAN_WORDS = 80
 PLAN_CLIP_START = 16
 PLAN_ACTION = 48
 MAX_CLIPS = 32
+PIPELINE_CLIPS = 4  # two coverage and two template buffers
 NONE = 0xFFFF
 
 # ACTIONS BEFORE A CLIP'S FIRST RECTANGLE
@@ -157,6 +158,7 @@ class Case:
         self.reset_beat = NONE
         self.hold_clip = NONE
         self.hold_rects = NONE
+        self.image_after = 0
 
     def config(self, config):
         if config not in self.configs:
@@ -247,6 +249,7 @@ class Case:
                       self.hold_rects]
         plan[11:14] = list(self.stalls)
         plan[14] = int(self.back_to_back)
+        plan[15] = self.image_after
         for index, clip in enumerate(self.clips):
             plan[PLAN_CLIP_START + index] = starts[index]
             plan[PLAN_ACTION + index] = self.action_word(clip["action"])
@@ -416,19 +419,69 @@ def case_config_change(lags_h):
     rng = Random(606)
     # No rectangle or image stalls, so that the feeder goes from each clip straight into the next.
     case = Case("config_change", lags_h, stalls=(0, 0, 10), back_to_back=True)
+    # The image sender holds its first window until the rectangles of four clips are taken, so that both
+    # template buffers and both coverage buffers hold a clip before clip 0 is fed: clip 0's side data wait
+    # in buffer A while the blur has filled buffer B and waits for A to come free.
+    case.image_after = PIPELINE_CLIPS
     lower = model.Config(model.DEFAULT_CONFIG.coefs, 0x0F)
     upper = model.Config(model.DEFAULT_CONFIG.coefs, 0xF0)
     other = model.Config((1403, 1049, 251, 47), 0xFF)
     none = model.Config(model.DEFAULT_CONFIG.coefs, 0x00)
-    steps = [(None, model.DEFAULT_CONFIG, (8, 11)), (lower, lower, (5, 4)), (upper, upper, (10, 12)),
-             (other, other, (7, 6)), (none, none, None)]
-    for load, config, lag in steps:
-        rects, image = realistic_clip(rng, lags_h, lag or (6, 6), config, expect_peak=lag is not None)
+    # Clip 1, in buffer B, disables tiles 0 to 3 while its window matches best at a lag of tile 1.
+    steps = [(None, model.DEFAULT_CONFIG, (8, 5), True), (upper, upper, (6, 3), False),
+             (lower, lower, (5, 4), True), (other, other, (7, 6), True), (none, none, (6, 6), False)]
+    for load, config, lag, expect_peak in steps:
+        rects, image = realistic_clip(rng, lags_h, lag, config, expect_peak=expect_peak)
         case.clip(rects, image, None if load is None else (LOAD, case.config(load)))
     check_dropped_tiles(case)
     if case.clips[-1]["result"] != model.NO_TILE_RESULT:
         raise RuntimeError("config change: the clip with no tile enabled is not the no-tile result")
+    check_buffer_side_data(case)
     return case
+
+
+def check_buffer_side_data(case):
+    """Side data that wait in a template buffer must be those of their own clip.
+
+    Clip 0 waits in buffer A until its window comes, after clip 1 has filled buffer B, so its result must
+    change with the template mean of clip 1, alone or with the tile enables of clip 1 or 2, and with the
+    tile enables of clip 1 alone. Clip 1 in buffer B
+    disables a tile that holds its best lag, so its result must change with any of the enables of
+    clip 0 or clip 2.
+    """
+    case.evaluate()
+    clips = case.clips
+    rects = [[model.decode_rect(word)[0] for word in clip["words"]] for clip in clips]
+
+    def result_with(index, config, mean=None):
+        operand = model.template_operand(model.clip_template(rects[index], config))
+        if mean is not None:
+            template = model.clip_template(rects[index], config)
+            operand = template.astype(np.int64) - mean
+        return model.peak(model.scores(operand, clips[index]["image"], case.lags_h), config, case.lags_h)
+
+    first = clips[0]
+    means = [model.template_mean(model.clip_template(r, c["config"])) for r, c in zip(rects, clips)]
+    if means[0] == means[1] or result_with(0, first["config"], means[1]) == first["result"]:
+        raise RuntimeError(f"{case.name}: clip 0 would not show clip 1's template mean")
+    for other in (1, 2):
+        swapped = model.Config(first["config"].coefs, clips[other]["config"].tile_enable)
+        if result_with(0, swapped, means[1]) == first["result"]:
+            raise RuntimeError(f"{case.name}: clip 0 would not show clip 1's mean with clip {other}'s enables")
+    if result_with(0, model.Config(first["config"].coefs, clips[1]["config"].tile_enable)) == first["result"]:
+        raise RuntimeError(f"{case.name}: clip 0 would not show the tile enables of clip 1")
+    second = clips[1]
+    for other in (0, 2):
+        swapped = model.Config(second["config"].coefs, clips[other]["config"].tile_enable)
+        if result_with(1, swapped) == second["result"]:
+            raise RuntimeError(f"{case.name}: clip 1 would not show the tile enables of clip {other}")
+    best = result_with(1, model.Config(second["config"].coefs, 0xFF))
+    tile = best.dy // (model.LAG_ROWS // model.TILES)
+    if second["config"].tile_enable >> tile & 1:
+        raise RuntimeError(f"{case.name}: clip 1's best lag is not in a disabled tile")
+    enabled = model.Config(second["config"].coefs, second["config"].tile_enable | 1 << tile)
+    if result_with(1, enabled) == second["result"]:
+        raise RuntimeError(f"{case.name}: clip 1 would not show tile {tile} enabled in buffer B")
 
 
 def contacts(column, row, count, step=(0, 3)):

@@ -16,6 +16,7 @@ module aln_tb;
   localparam int PLAN_CLIP_START = 16;
   localparam int PLAN_ACTION = 48;
   localparam int PLAN_BACK_TO_BACK = 14;
+  localparam int PLAN_IMAGE_AFTER = 15;
 
   // ACTIONS BEFORE A CLIP
   localparam int LOAD = 1;
@@ -145,6 +146,7 @@ module aln_tb;
   int  rect_restart = -1;
   int  clip_next = 0;                  // clip of the next rectangle
   bit  rect_offer = 1'b0;
+  int  rect_blocked = 0;               // cycles the current word has been offered and refused
   int  action_request = -1;
   int  action_done = -1;
   bit  ring_started = 1'b0;            // the initial ring reset is over
@@ -154,6 +156,8 @@ module aln_tb;
   int  image_restart = -1;
   bit  image_offer = 1'b0;
   int  image_blocked = 0;              // cycles the current beat has been offered and refused
+  int  image_after = 0;                // clips whose rectangles go in before the first beat
+  bit  image_held = 1'b0;              // the first beat waits for them
 
   int  result_next = 0;                // next expected result
   int  result_limit = 0;               // results beyond this are extra
@@ -213,6 +217,7 @@ module aln_tb;
       rect_next++;
       rect_offer = 1'b0;
     end
+    rect_blocked = (rect_offer && rect_ready !== 1'b1) ? rect_blocked + 1 : 0;
 
     if (rect_restart >= 0) begin
       rect_next = clip_start(rect_restart);
@@ -249,7 +254,15 @@ module aln_tb;
       image_offer = 1'b0;
     end
 
-    if (!image_offer && image_next < image_stop && $urandom_range(99) >= image_stall)
+    // Held at the start until the rectangles of image_after clips are in and the next clip's are refused,
+    // so that every clip of the block's pipeline waits for its window.
+    if (image_held && clip_next >= image_after && rect_blocked >= BLOCKED_CYCLES) begin
+      image_held = 1'b0;
+      $display("first window offered at cycle %0d, after %s, rectangles refused for %0d cycles",
+               cycle, stream_state(), rect_blocked);
+    end
+
+    if (!image_held && !image_offer && image_next < image_stop && $urandom_range(99) >= image_stall)
       image_offer = 1'b1;
 
     img_valid <= image_offer;
@@ -519,6 +532,8 @@ module aln_tb;
     rect_stall = int'(plan[11]);
     image_stall = int'(plan[12]);
     result_stall = int'(plan[13]);
+    image_after = int'(plan[PLAN_IMAGE_AFTER]);
+    image_held = image_after > 0;
     if ($isunknown(plan[0]) || clips > MAX_CLIPS || windows > clips || rect_count > MAX_RECTS)
       fail({"unreadable plan in ", folder});
     if (clips > 0) begin
