@@ -18,6 +18,7 @@ PLAN_CLIP_START = 16
 PLAN_ACTION = 48
 MAX_CLIPS = 32
 PIPELINE_CLIPS = 4  # two coverage and two template buffers
+FLAT_GREY = 128     # grey level of a one-level window: bits 0 to 6 clear
 NONE = 0xFFFF
 
 # ACTIONS BEFORE A CLIP'S FIRST RECTANGLE
@@ -634,6 +635,17 @@ def case_peaks(lags_h):
     image = negative_image(operand, corner)
     case.clip(rects, image, (LOAD, case.config(model.DEFAULT_CONFIG)))
 
+    # a window of one grey level: every lag scores the same, and the first lag in order wins
+    for _ in range(400):
+        flat_rects = clip_rects(rng, make_layout(rng, rng.integer(24, 44), rng.integer(14, 30)))
+        template = model.clip_template(flat_rects, model.DEFAULT_CONFIG)
+        residue = int(template.sum()) - model.template_mean(template) * template.size
+        if residue > 1000 and 20 <= len(flat_rects) <= 64:
+            break
+    else:
+        raise RuntimeError("peaks: no layout whose operand sums to over 1,000")
+    case.clip(flat_rects, np.full((model.WINDOW_PX, model.WINDOW_PX), FLAT_GREY, dtype=np.int64))
+
     case.evaluate()
     results = [clip["result"] for clip in case.clips]
     for result, edges in zip(results, [(True, False), (False, True)]):
@@ -652,6 +664,9 @@ def case_peaks(lags_h):
         raise RuntimeError("peaks: the shallow clip does not give offsets of -43 and -77")
     if model.scores(operand, image, lags_h).max() >= 0 or (results[5].dx, results[5].dy) != corner:
         raise RuntimeError("peaks: the negative clip is not negative everywhere with its peak in the corner")
+    flat = clip_scores(case.clips[6], lags_h)
+    if flat.min() != flat.max() or flat.min() <= 0 or (results[6].dx, results[6].dy) != (0, 0):
+        raise RuntimeError("peaks: the one-grey window does not tie every lag at a positive score")
     return case
 
 
