@@ -842,6 +842,19 @@ drc-windows:
 	$(PYTHON_EXE) signoff/drc_windows.py --die $(DRC_DIE_aln_top) --def $(ECO_TOP)/6_final.def --min-wire-pct 90 \
 		--runs $(ECO_SIGNOFF_TOP) $(wildcard $(DRC_SEED_RUNS)/aln_top-eco1-seed*)
 
+# LAYOUT DIGESTS
+# Byte counts and SHA-256 of the final DEF, netlist and GDS of the four layouts,
+# and of each GDS without the dates that its stream-out writes, for comparing
+# two builds. DIGEST_BUILD names another build folder to read.
+DIGEST_BUILD ?= build
+DIGEST_FILES = $(foreach level,aln_tile aln_top eco1/aln_tile eco1/aln_top,\
+	$(DIGEST_BUILD)/$(level)/6_final.def $(DIGEST_BUILD)/$(level)/6_final.v \
+	$(DIGEST_BUILD)/$(level)/$(notdir $(level)).gds)
+
+.PHONY: layout-digests
+layout-digests:
+	python3 signoff/gds_digest.py $(DIGEST_FILES)
+
 # ECO OWN CHECKS
 # The project's own checks on the ECO's layouts and sign-off runs, with the
 # patched copy's bench. The four-state reset run takes the final netlists, and
