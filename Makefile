@@ -616,7 +616,7 @@ signoff:
 # released sources stay as they are, so that make signoff still builds release 1.0.
 ECO_SOURCE := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCE_FILES := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py designs/*.json) design.json
+ECO_SOURCE_FILES := $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv model/*.py designs/*.json) design.json
 ECO_CASE_GENERATORS := model/gen_tile_cases.py
 
 .PHONY: eco-source

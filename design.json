@@ -51,7 +51,9 @@
     "files": [
       "tb/aln_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -46,21 +46,24 @@ diff -ruN a/design.json b/design.json
    ],
    "inc": [],
    "clocks": [
-@@ -49,11 +49,11 @@
+@@ -49,13 +49,13 @@
    "bench": {
      "top": "aln_tb",
      "files": [
 -      "tb/aln_tb.sv"
 +      "build/eco1/src/tb/aln_tb.sv"
      ],
-     "inc": [],
+     "inc": [
+-      "tb"
++      "build/eco1/src/tb"
+     ],
      "data": [
 -      "tests/cases"
 +      "build/eco1/src/tests/cases"
      ],
      "seconds": 40,
      "timescale": "1ns/1ps",
-@@ -73,7 +73,7 @@
+@@ -75,7 +75,7 @@
      ]
    },
    "spec": "doc/plan.rst",

@@ -175,16 +175,16 @@ diff -ruN a/tb/aln_gate_check.sv b/tb/aln_gate_check.sv
 diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
 --- a/tb/aln_tb.sv
 +++ b/tb/aln_tb.sv
-@@ -34,6 +34,8 @@
+@@ -24,6 +24,8 @@
+   localparam int IDLE_CYCLES = 6000;
    localparam int SETTLE_RING_CYCLES = 5;
-   localparam int RESET_RING_CYCLES = 3;
    localparam int RESET_CORE_CYCLES = 12;
 +  localparam int RESET_SHORT_CYCLES = 1;
 +  localparam int RESET_LONG_CYCLES = 700;
    localparam int BLOCKED_CYCLES = 16;
  
-   // DUT PORTS
-@@ -136,11 +138,20 @@
+   // RUN SETTINGS
+@@ -55,11 +57,20 @@
                       $signed(word[55:47]), word[56], word[57], word[63:58]);
    endfunction
  
@@ -208,7 +208,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    int  rect_next = 0;                  // next rectangle word to offer
    int  rect_stop = 0;                  // words from here on are held back
    int  rect_restart = -1;
-@@ -197,16 +208,50 @@
+@@ -112,16 +123,50 @@
    endfunction
  
    // PORT CHECKS
@@ -266,7 +266,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    endfunction
  
    // RECTANGLE SENDER
-@@ -305,21 +350,28 @@
+@@ -220,21 +265,28 @@
  
    // Every port is sampled and driven on the rising edge, as a registered neighbour would.
    always @(posedge core_clk) begin
@@ -303,7 +303,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    end
  
    // RING MODEL
-@@ -414,7 +466,7 @@
+@@ -329,7 +381,7 @@
    end
  
    // CORE RESET
@@ -312,7 +312,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
      @(posedge core_clk);
      #(period_ns / 4.0);
      core_rst_n = 1'b0;
-@@ -424,7 +476,7 @@
+@@ -339,7 +391,7 @@
      result_restart = int'(plan[6]);
      rect_stop = rect_count;
      image_stop = windows * BEATS;
@@ -321,7 +321,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
      #(period_ns / 4.0);
      core_rst_n = 1'b1;
    endtask
-@@ -460,23 +512,23 @@
+@@ -375,23 +427,23 @@
      while (rect_next != rect_stop || image_next != image_stop)
        @(posedge core_clk);
      $display("core reset after %0d results, at rectangle %0d and beat %0d", result_next, rect_next, image_next);
@@ -349,7 +349,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    task automatic run_reset_ahead();
      int reset_beat;
      rect_stop = clip_start(int'(plan[9])) + int'(plan[10]);
-@@ -486,7 +538,7 @@
+@@ -401,7 +453,7 @@
             || image_blocked < BLOCKED_CYCLES)
        @(posedge core_clk);
      $display("core reset at cycle %0d after %s, refused for %0d cycles", cycle, stream_state(), image_blocked);
@@ -358,7 +358,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
      wait_results();
    endtask
  
-@@ -523,7 +575,7 @@
+@@ -438,7 +490,7 @@
    // MAIN
    task automatic load_case();
      string folder;

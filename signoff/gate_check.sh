@@ -15,11 +15,12 @@ tests="workload core_reset ring_reset reset_ahead config_change realign"
 # CHECK_SOURCE names the root of the design description and the bench, the
 # project's own by default and the patched copy for an ECO.
 source_root=${CHECK_SOURCE:-.}
-need_file "$source_root/design.json" "$source_root/tb/aln_tb.sv" "$source_root/tb/aln_gate_check.sv"
+need_file "$source_root/design.json" "$source_root/tb/aln_tb.sv" "$source_root/tb/aln_bench_common.svh" \
+  "$source_root/tb/aln_gate_check.sv"
 rtl_files=$(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$source_root/design.json") \
   || cannot_run "$source_root/design.json gives no RTL files"
-printf '%s\n' $rtl_files signoff/clock_gate_model.v "$source_root"/tb/models/*.sv "$source_root/tb/aln_tb.sv" \
-  "$source_root/tb/aln_gate_check.sv" > "$work/rtl.f"
+printf '%s\n' "+incdir+$source_root/tb" $rtl_files signoff/clock_gate_model.v "$source_root"/tb/models/*.sv \
+  "$source_root/tb/aln_tb.sv" "$source_root/tb/aln_gate_check.sv" > "$work/rtl.f"
 
 # RUNS
 failed=0

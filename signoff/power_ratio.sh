@@ -15,8 +15,8 @@ need_variable CHECK_SIM_NETLIST CHECK_SIM_ACTIVITY CHECK_SIM_NETLIST_RANDOM CHEC
 # the project's root, where every testbench finds its cases.
 sources=$(realpath "${CHECK_SOURCE:-.}") || cannot_run "no folder ${CHECK_SOURCE:-.}"
 models=("$sources"/tb/models/*.sv)
-need_file "$sources/tb/aln_tb.sv" "$sources/rtl/aln_pkg.sv" "${models[@]}" tests/cases/workload/plan.hex \
-  signoff/reset_hold_tb.sv
+need_file "$sources/tb/aln_tb.sv" "$sources/tb/aln_bench_common.svh" "$sources/rtl/aln_pkg.sv" "${models[@]}" \
+  tests/cases/workload/plan.hex signoff/reset_hold_tb.sv
 echo "power_ratio: testbench, SRAM models and package from $sources"
 
 # NETLISTS
@@ -34,8 +34,8 @@ snapshot "$netlist" "$work"
 top_netlist=$copy
 top_parasitics=''
 [ -n "$parasitics" ] && snapshot "$parasitics" "$work" && top_parasitics=$copy
-printf '%s\n' "$work/cells.v" "$PWD/signoff/clock_gate_model.v" "${models[@]}" "$tile_netlist" "$top_netlist" \
-  "$sources/rtl/aln_pkg.sv" > "$work/common.f"
+printf '%s\n' "+incdir+$sources/tb" "$work/cells.v" "$PWD/signoff/clock_gate_model.v" "${models[@]}" \
+  "$tile_netlist" "$top_netlist" "$sources/rtl/aln_pkg.sv" > "$work/common.f"
 { cat "$work/common.f"; echo "$sources/tb/aln_tb.sv"; } > "$work/files.f"
 { cat "$work/common.f"; echo "$PWD/signoff/reset_hold_tb.sv"; } > "$work/reset_hold.f"
 

@@ -16,7 +16,8 @@ tests="workload core_reset ring_reset"
 # project's own by default and the patched copy for an ECO. RESET_X_RTL names a
 # folder whose files replace the RTL files of the same name.
 source_root=${CHECK_SOURCE:-.}
-need_file "$source_root/design.json" "$source_root/tb/aln_tb.sv" "$source_root/rtl/aln_pkg.sv"
+need_file "$source_root/design.json" "$source_root/tb/aln_tb.sv" "$source_root/tb/aln_bench_common.svh" \
+  "$source_root/rtl/aln_pkg.sv"
 rtl_files=$(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$source_root/design.json") \
   || cannot_run "$source_root/design.json gives no RTL files"
 : > "$work/rtl.f"
@@ -25,8 +26,8 @@ for file in $rtl_files; do
   [ -s "$replacement" ] && file=$replacement && echo "reset_x: RTL $file in place of the project's"
   echo "$file" >> "$work/rtl.f"
 done
-printf '%s\n' signoff/clock_gate_model.v "$source_root"/tb/models/*.sv "$source_root/tb/aln_tb.sv" signoff/reset_x_tb.sv \
-  >> "$work/rtl.f"
+printf '%s\n' "+incdir+$source_root/tb" signoff/clock_gate_model.v "$source_root"/tb/models/*.sv \
+  "$source_root/tb/aln_tb.sv" signoff/reset_x_tb.sv >> "$work/rtl.f"
 
 # The synthesized netlists, whose scan outputs are still tied low, or with
 # RESET_X_NETLIST=final the final netlists of the layouts.
@@ -52,8 +53,9 @@ snapshot "$tile_source" "$work"
 tile_netlist=$copy
 snapshot "$top_source" "$work"
 top_netlist=$copy
-printf '%s\n' "$work/cells.v" signoff/clock_gate_model.v "$source_root"/tb/models/*.sv "$tile_netlist" "$top_netlist" \
-  "$source_root/rtl/aln_pkg.sv" "$source_root/tb/aln_tb.sv" signoff/reset_x_tb.sv > "$work/netlist.f"
+printf '%s\n' "+incdir+$source_root/tb" "$work/cells.v" signoff/clock_gate_model.v "$source_root"/tb/models/*.sv \
+  "$tile_netlist" "$top_netlist" "$source_root/rtl/aln_pkg.sv" "$source_root/tb/aln_tb.sv" signoff/reset_x_tb.sv \
+  > "$work/netlist.f"
 
 # RUNS
 failed=0
