@@ -1434,12 +1434,18 @@ result bit-exact against the model. Its runs are chosen with ``+test=NAME``:
    * - ``backpressure``
      - ``res_ready`` held low over several clip periods
    * - ``config_change``
-     - full load, then tiles 0 to 3, tiles 4 to 7, full load with a kernel
+     - full load, then tiles 4 to 7, tiles 0 to 3, full load with a kernel
        change and no tile, with clips back to back. Each clip before a drop
        has its peak in the tiles that the next clip disables, so they must
-       still add, capture and read out after its enable fell. The run checks
-       that results come one feeding period apart, corrected by 2H cycles for
-       each tile of difference in read-out.
+       still add, capture and read out after its enable fell. The image
+       sender holds the first window until four clips' rectangles are in and
+       the fifth clip's are refused, so that clip 0's mean and tile enables
+       wait in template buffer A while buffer B and both coverage buffers
+       fill; each of clips 0 and 1 gives another result with the side data
+       of a neighbouring clip. Clip 1, in buffer B, disables tiles 0 to 3
+       while its window matches best in tile 1. The run checks that results
+       come one feeding period apart, corrected by 2H cycles for each tile of
+       difference in read-out.
    * - ``raster``
      - rectangles back to back in one word and one column, rectangles outside
        the clip and of zero area, saturation, empty clips
@@ -1456,7 +1462,9 @@ result bit-exact against the model. Its runs are chosen with ``+test=NAME``:
        coverage
    * - ``peaks``
      - peaks on every edge of the window, ties, offsets that round away from
-       zero, every score negative
+       zero, every score negative, and a window of one grey level (128), where
+       all 256 lags tie at one positive score and lag (0,0) wins, so that a
+       raised score at any one lag moves the peak
 
 The cases are generated from the reference model into tests/cases/.
 
