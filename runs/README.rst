@@ -269,7 +269,7 @@ run reported them. Each run has a short record beside this file.
      - 
      - 
      - 
-     - 33 of 50 survivors caught; sign-off's figures unchanged
+     - 34 of 50 survivors caught; sign-off's figures unchanged
    * - drc-02
      - both
      - sign-off's DRC with seeds 3 to 6 on the ECO'd top; windows placed on the die and weighed by signal wire
@@ -279,6 +279,24 @@ run reported them. Each run has a short record beside this file.
      - 
      - 0 in every window checked
      - signal wire checked: tile 98.0%, top 93.4% (607 of 1,219 windows)
+   * - bench-06
+     - aln_top
+     - config_change with the image stream held and a clip in buffer B on a disabled tile; peaks with a one-grey window; benches share a common part; seeds 1 to 3 drawn again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6 more survivors caught by the testbench itself; 10 of 50 left, each argued
+   * - release-04
+     - both
+     - clean clone of dab92ee: make signoff (release 1.0), make eco-signoff with the record, sign-off of both ECO configurations with --release; layouts compared with release-03's
+     - +43.0 / +45.0
+     - 0
+     - +8.2 / +9.2 (FF)
+     - 0
+     - 0
+     - every report figure equal to release-03's but the bench's time; DEF and netlists byte-equal, GDS equal but for dates
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
