@@ -11,8 +11,10 @@ VIEWER := openroad
 run_synth = TMPDIR=/tmp $(SYNTH) tools/synth.tcl > $(1) 2>&1 && grep -h "FLOW-040\|PROOF-001" $(1)
 
 # LAYOUT
-# $(1): stage script, $(2): log
-run_pnr = $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+# $(1): stage script, $(2): log. With PNR_DIR set, the router runs in that folder,
+# where a build keeps its own copy of the scripts and constraints; the log's path
+# must then be absolute.
+run_pnr = $(if $(PNR_DIR),cd $(PNR_DIR) && )$(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
 # ECO
 # laypnr's hold repair also pads ends that meet the hold target narrowly
