@@ -82,18 +82,19 @@ aln_top: aln_top-synth aln_top-place aln_top-final
 TILE_SYNTH := $(TILE)/synth
 TILE_NETLIST := $(TILE_SYNTH)/aln_tile.v
 TILE_SDC := constraints/aln_tile.func.sdc
+TILE_SYNTH_SDC := $(TILE_SDC)
 TILE_SYNTH_SETTINGS := $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(LIB_FILES_SLOW) $(TILE_PARAMETERS)
 
 .PHONY: aln_tile-synth
 aln_tile-synth: $(TILE_NETLIST)
 
 $(TILE_SYNTH).stamp: FORCE
-	$(call write_stamp,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(TILE_SYNTH_SETTINGS))
+	$(call write_stamp,$(TILE_RTL) $(TILE_SYNTH_SDC) tools/synth.tcl,$(TILE_SYNTH_SETTINGS))
 
 $(TILE_NETLIST): export SYNTH_TOP := aln_tile
 $(TILE_NETLIST): export SYNTH_OUT := $(TILE_SYNTH)
 $(TILE_NETLIST): export SYNTH_FILES = $(TILE_RTL)
-$(TILE_NETLIST): export SYNTH_SDC := $(TILE_SDC)
+$(TILE_NETLIST): export SYNTH_SDC := $(TILE_SYNTH_SDC)
 $(TILE_NETLIST): export SYNTH_BLACKBOXES :=
 $(TILE_NETLIST): export SYNTH_PARAMETERS := $(TILE_PARAMETERS)
 $(TILE_NETLIST): export SYNTH_RESETS := core_rst_n
@@ -955,5 +956,94 @@ power-ratio:
 # hold, and the SRAM accesses per clip. It takes the bench from CHECK_SOURCE.
 gate-check:
 	signoff/gate_check.sh $(SIMULATION_CHECKS)/gate_check
+
+# RELEASE 2.0: THE 1.2 GHZ GRADE
+# The grade builds release 1.1's sources (the ECO's patched copy) again from
+# synthesis, for 833 ps, with the targets above run on build folders of its own.
+# The router runs in a copy of the flow and the constraints, where each level's
+# setup is release 1.x's followed by the grade's settings (setup_1200.tcl). The
+# tile is mapped at release 1.x's 943 ps, so that it enters placement inside its
+# utilization band, and layout closes it at 833 ps by cell flavour and sizing.
+GRADE := $(abspath build/grade)
+GRADE_WORK := $(GRADE)/work
+GRADE_TILE_SDC := constraints/aln_tile_1200.func.sdc
+GRADE_TOP_SDC := constraints/aln_top_1200.func.sdc
+grade_make = $(MAKE) PNR_DIR=$(GRADE_WORK) TILE=$(GRADE)/aln_tile TOP=$(GRADE)/aln_top PICTURES=$(GRADE)/pictures \
+	TILE_RTL='$(ECO_TILE_RTL)' TOP_RTL='$(ECO_TOP_RTL)' \
+	TILE_SDC=$(GRADE_TILE_SDC) TILE_SYNTH_SDC=$(TILE_SDC) TOP_SDC=$(GRADE_TOP_SDC) \
+	TILE_SETUP='flow/aln_tile/setup.tcl flow/aln_tile/setup_1200.tcl $(COMMON_FLOW)' \
+	TOP_SETUP='flow/aln_top/setup.tcl flow/aln_top/setup_1200.tcl $(COMMON_FLOW)'
+
+# The copy is made again on every call. The stages' stamps hold the project's own
+# files, so a new copy alone reruns nothing.
+.PHONY: grade-work grade-place grade-layout grade-equiv grade-early
+grade-work: eco-source
+	rm -rf $(GRADE_WORK) && mkdir -p $(GRADE_WORK)
+	rsync -a flow constraints $(GRADE_WORK)/
+	for level in aln_tile aln_top; do \
+	  cat flow/$$level/setup.tcl flow/$$level/setup_1200.tcl > $(GRADE_WORK)/flow/$$level/setup.tcl || exit 1; \
+	done
+
+grade-place: grade-work
+	$(grade_make) aln_tile-place aln_tile-views aln_top-place
+
+grade-layout: grade-work
+	$(grade_make) aln_tile-final aln_tile-abstract aln_tile-views aln_top-final
+
+grade-equiv: grade-work
+	$(grade_make) aln_tile-equiv-place
+
+grade-early:
+	signoff run signoff/aln_tile_1200.toml --early $(GRADE)/aln_tile/3_place.def -j $(THREADS) --out $(CI)/aln_tile_1200-early
+	signoff run signoff/aln_top_1200.toml --early $(GRADE)/aln_top/3_place.def -j $(THREADS) --out $(CI)/aln_top_1200-early
+
+# GRADE SIGN-OFF
+# Both levels from their sources to GDS, the sign-off of the tile and then of the
+# top, and the own checks on them, as make signoff does for release 1.0.
+GRADE_SIGNOFF_TILE := build/signoff/aln_tile_1200
+GRADE_SIGNOFF_TOP := build/signoff/aln_top_1200
+GRADE_OWN_CHECKS := $(GRADE)/own_checks
+
+.PHONY: grade-signoff grade-own-checks grade-pictures
+grade-signoff:
+	$(MAKE) grade-layout
+	status=0; \
+	signoff run signoff/aln_tile_1200.toml -j $(THREADS) $(RECORD) --out $(GRADE_SIGNOFF_TILE) || status=1; \
+	signoff run signoff/aln_top_1200.toml -j $(THREADS) $(RECORD) --out $(GRADE_SIGNOFF_TOP) || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
+	exit $$status
+
+# The own checks on the grade's layouts and sign-off runs, with the patched copy's
+# bench run at 833 ps.
+grade-own-checks:
+	$(MAKE) -k own-checks TILE=$(GRADE)/aln_tile TOP=$(GRADE)/aln_top \
+		TILE_BUILD=$(GRADE)/aln_tile TOP_BUILD=$(GRADE)/aln_top \
+		TILE_SIGNOFF=$(GRADE_SIGNOFF_TILE) TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP) \
+		OWN_CHECKS=$(GRADE_OWN_CHECKS) SIMULATION_CHECKS=$(GRADE_OWN_CHECKS) \
+		CHECK_SOURCE=$(ECO_SOURCE) RESET_X_NETLIST=final POWER_RESET_HOLD_MAX_PCT=15 \
+		CONSTRAINTS_SUFFIX=_1200 POWER_PERIOD_PS=833 FLAT_SDC_STEM=constraints/aln_top_1200
+	$(MAKE) grade-lef-compare
+
+# The grade's abstracts against release 1.1's, whose top abstract is written
+# here as the hand-off writes it. The comparison is first seen to fail on a copy
+# of the tile's abstract with one pin moved.
+LEF_REFERENCE_BUILD ?= $(ECO)
+GRADE_LEF_CHECK := $(GRADE)/lef_compare
+
+.PHONY: grade-lef-compare
+grade-lef-compare:
+	@mkdir -p $(GRADE_LEF_CHECK)
+	signoff/lef_compare_selftest.sh $(LEF_REFERENCE_BUILD)/aln_tile/aln_tile.lef $(GRADE_LEF_CHECK)/selftest
+	signoff/lef_compare.py $(LEF_REFERENCE_BUILD)/aln_tile/aln_tile.lef $(GRADE)/aln_tile/aln_tile.lef
+	TOP_BUILD=$(LEF_REFERENCE_BUILD)/aln_top HANDOFF_LEF=$(abspath $(GRADE_LEF_CHECK))/aln_top_reference.lef \
+		$(call run_pnr,flow/aln_top/abstract.tcl,$(GRADE_LEF_CHECK)/reference.log)
+	TOP_BUILD=$(GRADE)/aln_top HANDOFF_LEF=$(abspath $(GRADE_LEF_CHECK))/aln_top.lef \
+		$(call run_pnr,flow/aln_top/abstract.tcl,$(GRADE_LEF_CHECK)/grade.log)
+	signoff/lef_compare.py $(GRADE_LEF_CHECK)/aln_top_reference.lef $(GRADE_LEF_CHECK)/aln_top.lef
+
+grade-pictures:
+	for picture in aln_tile_placed aln_tile_routed aln_top_placed aln_top_routed; do \
+	  cp $(GRADE)/pictures/$$picture.png runs/$${picture%_*}_1200_$${picture##*_}.png || exit 1; \
+	done
 
 include tools/tools.mk
