@@ -895,6 +895,19 @@ flat-timing flat-timing-placed: export TIMER_COMMAND = $(timer_command)
 flat-timing:
 	signoff/flat_timing.sh $(TOP_SIGNOFF) $(TILE_SIGNOFF) $(OWN_CHECKS)/flat
 
+# Every flat endpoint that comes within FLAT_MARGIN_PS of failing setup, with a
+# class from its start, the tile pins that it crosses and its end, in one
+# session of the functional mode at SS.
+FLAT_MARGIN_PS ?= 110
+.PHONY: flat-margin
+flat-margin:
+	@mkdir -p $(OWN_CHECKS)/flat-margin
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP_RUN=$(TOP_SIGNOFF) FLAT_TILE_RUN=$(TILE_SIGNOFF) \
+		FLAT_OUT=$(OWN_CHECKS)/flat-margin FLAT_MARGIN_PS=$(FLAT_MARGIN_PS) \
+		$(timer_command) signoff/flat_timing.tcl > $(OWN_CHECKS)/flat-margin/func.SS.log 2>&1 || \
+		{ tail -3 $(OWN_CHECKS)/flat-margin/func.SS.log; exit 2; }
+	grep "^flat_timing func SS" $(OWN_CHECKS)/flat-margin/func.SS.log
+
 # Before the top's full run, a database of its layout with estimated parasitics
 # stands in for it.
 FLAT_TOP_DATABASE ?= $(TOP)/3_place.odb

@@ -25,8 +25,10 @@ if {$parasitics eq "estimate"} {
   error "no parasitics $parasitics"
 }
 
+# A speed grade names its constraints with a suffix (_1200).
+set suffix [expr {[info exists ::env(CONSTRAINTS_SUFFIX)] ? $::env(CONSTRAINTS_SUFFIX) : ""}]
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
+read_sdc constraints/$level$suffix.func.sdc
 set_propagated_clock [all_clocks]
 
 # LATENCY

@@ -7,7 +7,11 @@ set digits 1
 
 # INPUTS
 set libraries [dict get {SS LIB_FILES_SLOW FF LIB_FILES_FAST} $corner]
-set sdc constraints/aln_top.$mode.sdc
+set sdc_stem constraints/aln_top
+if {[info exists ::env(FLAT_SDC_STEM)] && $::env(FLAT_SDC_STEM) ne ""} {
+  set sdc_stem $::env(FLAT_SDC_STEM)
+}
+set sdc $sdc_stem.$mode.sdc
 set top_netlist $top_run/layout/final.v
 set top_spef $top_run/parasitics/$corner.spef
 set tile_netlist $tile_run/layout/final.v
@@ -144,3 +148,90 @@ puts [format "flat_timing %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps
 puts "flat_timing $mode $corner boundary: [dict get $crossing boundary]"
 puts "flat_timing $mode $corner scan pins: [dict get $crossing scan]"
 puts "flat_timing $mode $corner inside tiles: setup [quote $inside_setup], hold [quote $inside_hold]"
+
+# NEAR MISSES
+# Each endpoint within the margin of failing setup gets a class from its start,
+# the tile pins that it crosses and its end, with copies and indices merged.
+proc class_label {name tile_names} {
+  set parts [split $name /]
+  if {[llength $parts] == 1} {
+    return "port [regsub -all {\\?\[\d+\\?\]} $name {}]"
+  }
+  set level ""
+  if {[lsearch -exact $tile_names [lindex $parts 0]] >= 0} {
+    set level "tile "
+    set parts [lrange $parts 1 end]
+  }
+  set cell [regsub {\$.*$} [join [lrange $parts 0 end-1] /] {}]
+  return $level[regsub -all {\\?\[\d+\\?\]} $cell {}]
+}
+
+if {[info exists ::env(FLAT_MARGIN_PS)] && $::env(FLAT_MARGIN_PS) ne ""} {
+  set margin $::env(FLAT_MARGIN_PS)
+  set limit 100000
+  set ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+  if {[llength $ends] >= $limit} {
+    error "$limit endpoints within $margin ps, the most that one search returns"
+  }
+
+  set table [open $prefix.margin.tsv w]
+  puts $table "slack_ps\tstartpoint\tendpoint\tclass"
+  set worst {}
+  set count {}
+  foreach end $ends {
+    set slack [get_property $end slack]
+    set from [get_full_name [get_property $end startpoint]]
+    set to [get_full_name [get_property $end endpoint]]
+
+    # A path that leaves its start's tile is traced in a JSON report, because
+    # the timer cannot read the points of some path objects (about the
+    # thousandth to the two thousandth made in a session). Where the path steps
+    # into or out of a tile, the net on the tile's side is its port net.
+    set steps [list [class_label $from $tile_names]]
+    set start_tile [lindex [split $from /] 0]
+    if {[lsearch -exact $tile_names $start_tile] < 0 || [lindex [split $to /] 0] ne $start_tile} {
+      with_output_to_variable trace {
+        report_checks -path_delay max -through [get_property $end startpoint] -to [get_property $end endpoint] \
+          -format json
+      }
+      set trace [string range $trace [string first {"source_path"} $trace] [string first {"target_clock"} $trace]]
+      set level ""
+      set previous ""
+      foreach {- name} [regexp -all -inline {"pin": "([^"]*)"} $trace] {
+        set here [lindex [split $name /] 0]
+        if {[lsearch -exact $tile_names $here] < 0} {
+          set here ""
+        }
+        if {$previous ne "" && $here ne $level} {
+          foreach {tile inner} [list $level $previous $here $name] {
+            if {$tile ne ""} {
+              set net [get_full_name [get_nets -of_objects [get_pins $inner]]]
+              set net [string range $net [string length $tile/] end]
+              lappend steps "tile [regsub -all {\\?\[\d+\\?\]} $net {}] pin"
+            }
+          }
+        }
+        set level $here
+        set previous $name
+      }
+    }
+    lappend steps [class_label $to $tile_names]
+    set class [join $steps " -> "]
+
+    puts $table [format "%.1f\t%s\t%s\t%s" $slack $from $to $class]
+    if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
+      dict set worst $class $slack
+    }
+    dict incr count $class
+  }
+  close $table
+
+  set classes [lsort -real -stride 2 -index 1 $worst]
+  foreach {class slack} $classes {
+    puts [format "flat_timing %s %s margin: %s, %d endpoints, worst %.1f ps" $mode $corner $class \
+      [dict get $count $class] $slack]
+  }
+  puts [format "flat_timing %s %s margin: %d endpoints in %d classes below %s ps" $mode $corner \
+    [llength $ends] [dict size $worst] $margin]
+}

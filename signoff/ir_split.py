@@ -1,4 +1,5 @@
 import json
+import os
 import re
 import sys
 import tomllib
@@ -51,8 +52,10 @@ def drops(path):
     return report.get("name"), worst, rails
 
 
-def limit(level):
-    path = f"signoff/{level}.limits.toml"
+def limit(level, name):
+    path = f"signoff/{name}.limits.toml"
+    if not os.path.exists(path):
+        path = f"signoff/{level}.limits.toml"
     try:
         with open(path, "rb") as stream:
             value = tomllib.load(stream).get("limits", {}).get("ir_drop_pct")
@@ -69,10 +72,11 @@ if len(sys.argv) != 3:
 results = {}
 for level, path in zip(LEVELS, sys.argv[1:]):
     name, worst, rails = drops(path)
-    # A variant of a level, such as the ECO's aln_tile-eco1, has the level's limits.
-    if name != level and not str(name).startswith(level + "-"):
+    # A variant of a level, such as the ECO's aln_tile-eco1, has the level's limits,
+    # and a grade, such as aln_tile_1200, has limits of its own.
+    if name != level and not str(name).startswith((level + "-", level + "_")):
         could_not_run(f"{path} is the report of {name}, not of {level} or a variant of it")
-    results[level] = (worst, rails, limit(level))
+    results[level] = (worst, rails, limit(level, name))
 
 # SUM OF THE LEVELS
 # The worst drops of the two levels are added, wherever they lie, because the

@@ -55,6 +55,16 @@ power() {
   eval "$CHECK_LAYOUT signoff/power_ratio.tcl" > "$1" 2>&1 || cannot_run "power analysis failed, see $1"
 }
 
+# CLOCK
+# A speed grade names its constraints with a suffix (_1200) and runs the bench
+# at its own period.
+suffix=${CONSTRAINTS_SUFFIX:-}
+period_ps=${POWER_PERIOD_PS:-943}
+[[ $period_ps =~ ^[0-9]+$ ]] || cannot_run "POWER_PERIOD_PS is $period_ps"
+period_ns=$(awk -v ps="$period_ps" 'BEGIN { printf "%.3f", ps / 1000 }')
+need_file "constraints/aln_top$suffix.func.sdc" "constraints/aln_tile$suffix.func.sdc"
+echo "power_ratio: $period_ps ps, constraints/aln_top$suffix.func.sdc"
+
 # RUNS
 # Each run passes on the netlists first and prints its steady-state window, whose
 # activity a second run of the same seed then records. The held reset is a
@@ -70,7 +80,7 @@ for test in workload idle partial_load reset_hold; do
   export dut_scope=$bench.dut
   log=$work/$test.log
   start=$SECONDS
-  timeout 3600 bash -c "$CHECK_SIM_NETLIST -f $files --top $bench +test=$test" > "$log" 2>&1
+  timeout 3600 bash -c "$CHECK_SIM_NETLIST -f $files --top $bench +test=$test +period_ns=$period_ns" > "$log" 2>&1
   status=$?
   [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log" \
     || cannot_run "$test does not pass on the netlists (status $status), see $log"
@@ -82,26 +92,26 @@ for test in workload idle partial_load reset_hold; do
   # The run ends at the window's end, so the simulator's status is not read.
   export activity_file=$work/$test.saif from_ps=$((from_ns * 1000)) to_ps=$((to_ns * 1000))
   rm -f "$activity_file"
-  timeout 3600 bash -c "$CHECK_SIM_ACTIVITY -f $files --top $bench +test=$test" > "$work/$test.activity.log" 2>&1
+  timeout 3600 bash -c "$CHECK_SIM_ACTIVITY -f $files --top $bench +test=$test +period_ns=$period_ns" > "$work/$test.activity.log" 2>&1
   [ $? -eq 124 ] && cannot_run "the activity run of $test timed out"
   grep -qiE 'error|fatal|BENCH FAIL' "$work/$test.activity.log" \
     && cannot_run "the activity run of $test failed, see $work/$test.activity.log"
   need_file "$activity_file"
 
-  power "$work/$test.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top.func.sdc "$top_pairs" \
+  power "$work/$test.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top$suffix.func.sdc "$top_pairs" \
     $bench/dut "$activity_file"
 
   # The same window with every unknown net toggling once a core cycle, as a
   # bound on what four-state activity leaves out.
-  python3 signoff/power_ratio.py --bound "$activity_file" "$work/$test.bound.saif" 943 \
+  python3 signoff/power_ratio.py --bound "$activity_file" "$work/$test.bound.saif" "$period_ps" \
     || cannot_run "no bound activity for $test"
-  power "$work/$test.bound.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top.func.sdc "$top_pairs" \
+  power "$work/$test.bound.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top$suffix.func.sdc "$top_pairs" \
     $bench/dut "$work/$test.bound.saif"
 
   # The same test from a random two-state start, in which the nets that four
   # states leave unknown take values. It must pass and give the same window.
   log=$work/$test.random.log
-  timeout 3600 bash -c "$CHECK_SIM_NETLIST_RANDOM -f $files --top $bench +test=$test" > "$log" 2>&1
+  timeout 3600 bash -c "$CHECK_SIM_NETLIST_RANDOM -f $files --top $bench +test=$test +period_ns=$period_ns" > "$log" 2>&1
   status=$?
   [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log" \
     || cannot_run "$test does not pass on the netlists from a random start (status $status), see $log"
@@ -109,13 +119,13 @@ for test in workload idle partial_load reset_hold; do
     || cannot_run "$test gives another power window from a random start, see $log"
   export activity_file=$work/$test.random.saif
   rm -f "$activity_file"
-  timeout 3600 bash -c "$CHECK_SIM_ACTIVITY_RANDOM -f $files --top $bench +test=$test" \
+  timeout 3600 bash -c "$CHECK_SIM_ACTIVITY_RANDOM -f $files --top $bench +test=$test +period_ns=$period_ns" \
     > "$work/$test.random.activity.log" 2>&1
   [ $? -eq 124 ] && cannot_run "the random-start activity run of $test timed out"
   grep -qiE 'error|fatal|BENCH FAIL' "$work/$test.random.activity.log" \
     && cannot_run "the random-start activity run of $test failed, see $work/$test.random.activity.log"
   need_file "$activity_file"
-  power "$work/$test.random.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top.func.sdc "$top_pairs" \
+  power "$work/$test.random.power.log" aln_top "$tile_netlist $top_netlist" constraints/aln_top$suffix.func.sdc "$top_pairs" \
     $bench/dut "$activity_file"
 
   run_arguments+=(--run "$test" $((to_ps - from_ps)) "$work/$test.saif" "$work/$test.power.log" \
@@ -124,11 +134,11 @@ for test in workload idle partial_load reset_hold; do
 done
 
 # The first tile alone, as the tile's own sign-off sees it.
-power "$work/tile.power.log" aln_tile "$tile_netlist" constraints/aln_tile.func.sdc "$tile_pairs" \
+power "$work/tile.power.log" aln_tile "$tile_netlist" constraints/aln_tile$suffix.func.sdc "$tile_pairs" \
   aln_tb/dut/u_tile0 "$work/workload.saif"
 
 # The first tile in the held reset, from the random start, shows its gates.
-power "$work/reset_hold.tile.power.log" aln_tile "$tile_netlist" constraints/aln_tile.func.sdc "$tile_pairs" \
+power "$work/reset_hold.tile.power.log" aln_tile "$tile_netlist" constraints/aln_tile$suffix.func.sdc "$tile_pairs" \
   reset_hold_tb/dut/u_tile0 "$work/reset_hold.random.saif"
 
 # Release 1.0 records the held-reset ratio only, and POWER_RESET_HOLD_MAX_PCT
