@@ -984,17 +984,55 @@ GRADE_TOP_SDC := constraints/aln_top_1200.func.sdc
 grade_make = $(MAKE) PNR_DIR=$(GRADE_WORK) TILE=$(GRADE)/aln_tile TOP=$(GRADE)/aln_top PICTURES=$(GRADE)/pictures \
 	TILE_RTL='$(ECO_TILE_RTL)' TOP_RTL='$(ECO_TOP_RTL)' \
 	TILE_SDC=$(GRADE_TILE_SDC) TILE_SYNTH_SDC=$(TILE_SDC) TOP_SDC=$(GRADE_TOP_SDC) \
-	TILE_SETUP='flow/aln_tile/setup.tcl flow/aln_tile/setup_1200.tcl $(COMMON_FLOW)' \
-	TOP_SETUP='flow/aln_top/setup.tcl flow/aln_top/setup_1200.tcl $(COMMON_FLOW)'
+	TILE_SETUP='flow/aln_tile/setup.tcl $(GRADE_TILE_FLOW) $(COMMON_FLOW)' \
+	TOP_SETUP='flow/aln_top/setup.tcl $(GRADE_TOP_FLOW) $(COMMON_FLOW)'
 
-# The copy is made again on every call. The stages' stamps hold the project's own
-# files, so a new copy alone reruns nothing.
+# GRADE SOURCES
+# The grade's design descriptions are release 1.1's with the patches in grade/
+# applied: the core clock at 833 ps, so that the benches run at the grade's
+# period, and the grade's constraints. Their RTL and benches stay the ECO copy's.
+GRADE_SOURCE := build/grade/src
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+
+.PHONY: grade-source
+grade-source: $(GRADE_SOURCE)/design.json
+
+$(GRADE_SOURCE).stamp: $(ECO_SOURCE)/design.json FORCE
+	$(call write_stamp,$(ECO_SOURCE)/design.json $(ECO_SOURCE)/designs/aln_tile.json $(GRADE_PATCHES))
+
+$(GRADE_SOURCE)/design.json: $(GRADE_SOURCE).stamp
+	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)/designs
+	cp $(ECO_SOURCE)/design.json $(GRADE_SOURCE)/
+	cp $(ECO_SOURCE)/designs/aln_tile.json $(GRADE_SOURCE)/designs/
+	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SOURCE) < $$patch || exit 1; done
+
+# PIN PLAN
+# The grade keeps release 1.1's pins. Their shapes are taken once from release
+# 1.1's routed layouts into a plan per level, which is committed, and the grade's
+# floorplan places and fixes every pin from it.
+PIN_PLAN_BUILD ?= $(ECO)
+
+.PHONY: grade-pin-plan
+grade-pin-plan:
+	for level in aln_tile aln_top; do \
+	  PIN_PLAN_DATABASE=$(PIN_PLAN_BUILD)/$$level/6_final.odb PIN_PLAN_FILE=flow/$$level/pins_1200.tcl \
+	    $(call run_pnr,flow/common/grade/pin_plan.tcl,$(GRADE)/pin_plan_$$level.log) || exit 1; \
+	  grep "^pin_plan:" $(GRADE)/pin_plan_$$level.log; \
+	done
+
+# In the copy, each script that the grade adds to (NAME_1200.tcl) is release
+# 1.x's followed by the grade's part. The copy is made again on every call. The
+# stages' stamps hold the project's own files, so a new copy alone reruns nothing.
+GRADE_PARTS := $(wildcard flow/aln_tile/*_1200.tcl flow/aln_top/*_1200.tcl)
+GRADE_TILE_FLOW := $(filter flow/aln_tile/%,$(GRADE_PARTS)) $(wildcard flow/common/grade/*.tcl)
+GRADE_TOP_FLOW := $(filter flow/aln_top/%,$(GRADE_PARTS)) $(wildcard flow/common/grade/*.tcl)
+
 .PHONY: grade-work grade-place grade-layout grade-equiv grade-early
-grade-work: eco-source
+grade-work: grade-source
 	rm -rf $(GRADE_WORK) && mkdir -p $(GRADE_WORK)
 	rsync -a flow constraints $(GRADE_WORK)/
-	for level in aln_tile aln_top; do \
-	  cat flow/$$level/setup.tcl flow/$$level/setup_1200.tcl > $(GRADE_WORK)/flow/$$level/setup.tcl || exit 1; \
+	for part in $(filter-out %/pins_1200.tcl,$(GRADE_PARTS)); do \
+	  cat $${part%_1200.tcl}.tcl $$part > $(GRADE_WORK)/$${part%_1200.tcl}.tcl || exit 1; \
 	done
 
 grade-place: grade-work

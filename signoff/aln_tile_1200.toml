@@ -1,5 +1,5 @@
 include = "signoff/aln_tile_1200.limits.toml"
-design = "build/eco1/src/designs/aln_tile.json"
+design = "build/grade/src/designs/aln_tile.json"
 
 [files]
 synth = "build/grade/aln_tile/synth/aln_tile.v"

@@ -1,5 +1,5 @@
 include = "signoff/aln_top_1200.limits.toml"
-design = "build/eco1/src/design.json"
+design = "build/grade/src/design.json"
 
 [files]
 synth = "build/grade/aln_top/synth/aln_top.v"
