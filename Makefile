@@ -407,7 +407,8 @@ $(PICTURES)/aln_top_routed.png: $(TOP)/6_final.def $(TOP)/6_final.odb flow/aln_t
 # missing input fails it, and the manifest fails where the layout has changed
 # since its run.
 # RELEASE=1.1 takes the ECO's layouts and sign-off runs in place of release
-# 1.0's, into a folder of its own.
+# 1.0's, and RELEASE=2.0 the grade's, each into a folder of its own. The grade's
+# constraints carry its suffix where it has its own for a mode.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 HANDOFF_BUILDS := build
@@ -417,9 +418,15 @@ else ifeq ($(RELEASE),1.1)
 HANDOFF_BUILDS := $(ECO)
 HANDOFF_RUN_SUFFIX := -eco1
 HANDOFF := build/handoff-1.1
+else ifeq ($(RELEASE),2.0)
+HANDOFF_BUILDS := build/grade
+HANDOFF_RUN_SUFFIX := _1200
+HANDOFF_SDC_SUFFIX := _1200
+HANDOFF := build/handoff-2.0
 else
-$(error RELEASE is $(RELEASE), not 1.0 or 1.1)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1 or 2.0)
 endif
+handoff_sdc = $(firstword $(wildcard constraints/$(1)$(HANDOFF_SDC_SUFFIX).$(2).sdc) constraints/$(1).$(2).sdc)
 HANDOFF_TILE := $(HANDOFF_BUILDS)/aln_tile
 HANDOFF_TOP := $(HANDOFF_BUILDS)/aln_top
 HANDOFF_WORK := $(HANDOFF)/work
@@ -465,6 +472,9 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/report.js
 	@mkdir -p $$(@D)
 	cp $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/parasitics/$$(call corner_tag,$$*).spef $$@
 
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc: export HANDOFF_CONSTRAINTS := $(call handoff_sdc,$(1),$(mode))
+$(HANDOFF)/$(1)/$(1).$(mode).sdc: $(call handoff_sdc,$(1),$(mode))
+)
 $(HANDOFF)/$(1)/$(1).%.sdc: export CORNERS := $(HANDOFF_CORNERS)
 $(HANDOFF)/$(1)/$(1).%.sdc: export MACRO_LIB_FILES := $(handoff_macro_libs_$(1))
 $(HANDOFF)/$(1)/$(1).%.sdc: export TILE_LIB_SLOW := $(HANDOFF_TILE)/aln_tile_slow.lib
@@ -476,7 +486,7 @@ $(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_DATABASE := $(HANDOFF_BUILDS)/$(1)/6_
 $(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_PARASITICS := $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/parasitics
 $(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_SDC = $$@
 $(HANDOFF)/$(1)/$(1).%.sdc: export HANDOFF_COMMIT = $$(handoff_commit)
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(HANDOFF_FLOW)/sdc.tcl $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/report.json
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_FLOW)/sdc.tcl $(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/report.json
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	$$(call run_pnr,$(HANDOFF_FLOW)/sdc.tcl,$(HANDOFF_WORK)/$(1).$$*.sdc.log) || { tail -3 $(HANDOFF_WORK)/$(1).$$*.sdc.log; exit 1; }
 	@grep -h "^handoff sdc:" $(HANDOFF_WORK)/$(1).$$*.sdc.log
@@ -505,7 +515,7 @@ $(HANDOFF)/aln_top/aln_top.lef: flow/aln_top/abstract.tcl $(SIGNOFF_RUNS)/aln_to
 # The top's timing views, like the tile's, come from constraints without the
 # ports' driving cell, one corner a session, each with the tile's view of its
 # corner.
-$(HANDOFF_WORK)/aln_top.views.sdc: $(TOP_SDC)
+$(HANDOFF_WORK)/aln_top.views.sdc: $(call handoff_sdc,aln_top,func)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -527,7 +537,7 @@ $(HANDOFF)/aln_top/aln_top_%.lib: $(HANDOFF_WORK)/aln_top.views.sdc flow/aln_top
 handoff_copies = $(1).gds=$(HANDOFF_BUILDS)/$(1)/$(1).gds \
 	$(1).v=$(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/layout/final.v $(1).pg.v=$(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/layout/final.pg.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef=$(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/parasitics/$(call corner_tag,$(corner)).spef)
-handoff_constraints = $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc=constraints/$(1).$(mode).sdc,$(HANDOFF_BUILDS)/$(1)/6_final.odb,$(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/parasitics)
+handoff_constraints = $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc=$(call handoff_sdc,$(1),$(mode)),$(HANDOFF_BUILDS)/$(1)/6_final.odb,$(SIGNOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)/parasitics)
 
 $(HANDOFF)/aln_tile/manifest.tsv: $(addprefix $(HANDOFF)/aln_tile/,$(call handoff_files,aln_tile)) FORCE
 	python3 $(HANDOFF_FLOW)/manifest.py --level aln_tile --folder $(@D) --run $(SIGNOFF_RUNS)/aln_tile$(HANDOFF_RUN_SUFFIX) \
@@ -562,19 +572,22 @@ handoff-check: export YOSYS_COMMAND = $(handoff_yosys)
 handoff-check: export LAYOUT_PYTHON = $(PYTHON_EXE)
 handoff-check:
 	python3 $(HANDOFF_FLOW)/check.py --handoff $(HANDOFF) --runs $(SIGNOFF_RUNS) --out $(HANDOFF_CHECK) \
-		--builds $(HANDOFF_BUILDS) --run-suffix='$(HANDOFF_RUN_SUFFIX)' \
+		--builds $(HANDOFF_BUILDS) --run-suffix='$(HANDOFF_RUN_SUFFIX)' --constraints-suffix='$(HANDOFF_SDC_SUFFIX)' \
 		--levels $(HANDOFF_LEVELS) --only $(HANDOFF_CHECK_PARTS)
 
 # CONTINUOUS INTEGRATION
 # Function checks on the RTL, the flow of both levels through global placement
 # with the tile's equivalence check, the floorplan checks, and the early sign-off
-# of both levels on their placed layouts. Each sign-off run has its own folder.
+# of both levels on their placed layouts, for release 1.x and for the grade.
+# Each sign-off run has its own folder.
 CI := build/ci
 
-# The function checks and the layout run side by side, as they share no files.
-.PHONY: ci ci-function ci-layout ci-early
+# The function checks, the layout and the grade's layout run side by side, as
+# they share no files; the grade runs on four threads.
+.PHONY: ci ci-function ci-layout ci-grade ci-early
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) eco-source grade-source
+	$(MAKE) -j 3 ci-function ci-layout ci-grade
 	$(MAKE) ci-early
 
 ci-function:
@@ -590,9 +603,13 @@ ci-layout:
 	$(MAKE) aln_tile-place aln_tile-equiv-place aln_tile-views aln_top-place
 	$(MAKE) check-floorplan
 
+ci-grade:
+	$(MAKE) grade-place grade-equiv THREADS=4
+
 ci-early:
 	signoff run signoff/aln_tile.toml --early $(TILE)/3_place.def -j $(THREADS) --out $(CI)/aln_tile-early
 	signoff run signoff/aln_top.toml --early $(TOP)/3_place.def -j $(THREADS) --out $(CI)/aln_top-early
+	$(MAKE) grade-early
 
 # FULL SIGN-OFF
 # Both levels from their sources to GDS, the sign-off of the tile and then of the

@@ -49,6 +49,7 @@ class Check:
         self.runs = arguments.runs
         self.builds = arguments.builds
         self.run_suffix = arguments.run_suffix
+        self.constraints_suffix = arguments.constraints_suffix
         self.out = arguments.out
         self.levels = arguments.levels
         self.timer = shlex.split(os.environ.get("TIMER_COMMAND", ""))
@@ -174,7 +175,7 @@ class Check:
     # layout. The model's delays carry no derate, so its session keeps the
     # derates; library cells other than the model's are not loaded there.
     def views(self, level):
-        constraints = open(need(f"constraints/{level}.func.sdc")).read()
+        constraints = open(need(f"constraints/{level}{self.constraints_suffix}.func.sdc")).read()
         lines = [line for line in constraints.splitlines()
                  if not line.startswith("set_driving_cell") and not line.startswith("source /opt/signoff/")]
         common = re.sub(r"\[at_mean_arrival (\S+)\]", r"[list -clock \1]", "\n".join(lines)) + "\nset_propagated_clock [all_clocks]\n"
@@ -339,6 +340,7 @@ def main():
     parser.add_argument("--runs", required=True, help="the folder of the full sign-off runs")
     parser.add_argument("--builds", default="build", help="the folder of the levels' layouts")
     parser.add_argument("--run-suffix", default="", help="added to each level's name for its sign-off run")
+    parser.add_argument("--constraints-suffix", default="", help="added to a level's name for its functional constraints")
     parser.add_argument("--out", required=True)
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--only", nargs="*", default=["abstract", "netlists", "views", "timing"])

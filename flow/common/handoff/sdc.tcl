@@ -2,7 +2,7 @@ set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set database $::env(HANDOFF_DATABASE)
 set parasitics $::env(HANDOFF_PARASITICS)
-set constraints constraints/$level.$mode.sdc
+set constraints $::env(HANDOFF_CONSTRAINTS)
 set helper /opt/signoff/sdc.tcl
 
 # DESIGN
