@@ -43,7 +43,7 @@ def read_power(path):
         match = re.match(r"^unannotated\s+(\d+)$", line.strip())
         if match:
             unannotated = int(match.group(1))
-        match = re.match(r"^Found (\d+) unannotated drivers\.$", line.strip())
+        match = re.match(r"^Found (\d+) unannotated drivers with a load\.$", line.strip())
         if match:
             bare_drivers = int(match.group(1))
     missing = [group for group in GROUPS if group not in groups]

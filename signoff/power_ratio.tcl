@@ -17,8 +17,26 @@ foreach {path spef} $::env(POWER_PARASITICS) {
     read_spef -path $path $spef
   }
 }
+# A driver without parasitics counts only where its net has a load: extraction
+# leaves out an output that the layout left unconnected, such as a full adder's
+# carry that the repair no longer uses.
 if {[llength $::env(POWER_PARASITICS)] > 0} {
   report_parasitic_annotation
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set bare 0
+  foreach name [lrange [split $annotation \n] 1 end] {
+    set name [string trim $name]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      incr bare
+    }
+  }
+  puts "Found $bare unannotated drivers with a load."
 }
 
 # ACTIVITY
