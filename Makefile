@@ -582,8 +582,9 @@ handoff-check:
 # Each sign-off run has its own folder.
 CI := build/ci
 
-# The function checks, the layout and the grade's layout run side by side, as
-# they share no files; the grade runs on four threads.
+# The function checks, the layout and the grade's layout with its early
+# sign-off run side by side, as they share no files; the grade runs on four
+# threads.
 .PHONY: ci ci-function ci-layout ci-grade ci-early
 ci:
 	$(MAKE) eco-source grade-source
@@ -605,11 +606,11 @@ ci-layout:
 
 ci-grade:
 	$(MAKE) grade-place grade-equiv THREADS=4
+	$(MAKE) grade-early THREADS=4
 
 ci-early:
 	signoff run signoff/aln_tile.toml --early $(TILE)/3_place.def -j $(THREADS) --out $(CI)/aln_tile-early
 	signoff run signoff/aln_top.toml --early $(TOP)/3_place.def -j $(THREADS) --out $(CI)/aln_top-early
-	$(MAKE) grade-early
 
 # FULL SIGN-OFF
 # Both levels from their sources to GDS, the sign-off of the tile and then of the
@@ -1082,9 +1083,10 @@ grade-signoff:
 	exit $$status
 
 # The own checks on the grade's layouts and sign-off runs, with the patched copy's
-# bench run at 833 ps.
+# bench run at 833 ps. GRADE_CHECKS picks some of them.
+GRADE_CHECKS ?= own-checks
 grade-own-checks:
-	$(MAKE) -k own-checks TILE=$(GRADE)/aln_tile TOP=$(GRADE)/aln_top \
+	$(MAKE) -k $(GRADE_CHECKS) TILE=$(GRADE)/aln_tile TOP=$(GRADE)/aln_top \
 		TILE_BUILD=$(GRADE)/aln_tile TOP_BUILD=$(GRADE)/aln_top \
 		TILE_SIGNOFF=$(GRADE_SIGNOFF_TILE) TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP) \
 		OWN_CHECKS=$(GRADE_OWN_CHECKS) SIMULATION_CHECKS=$(GRADE_OWN_CHECKS) \
@@ -1108,6 +1110,21 @@ grade-lef-compare:
 	TOP_BUILD=$(GRADE)/aln_top HANDOFF_LEF=$(abspath $(GRADE_LEF_CHECK))/aln_top.lef \
 		$(call run_pnr,flow/aln_top/abstract.tcl,$(GRADE_LEF_CHECK)/grade.log)
 	signoff/lef_compare.py $(GRADE_LEF_CHECK)/aln_top_reference.lef $(GRADE_LEF_CHECK)/aln_top.lef
+
+# Sign-off's DRC on more of each grade die, and the share of its routed signal
+# wire that the full runs and the seeds checked together, as for release 1.1.
+.PHONY: grade-drc-seeds grade-drc-windows
+grade-drc-seeds:
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/aln_tile_1200.toml --only drc --seed $$seed -j $(THREADS) --out $(DRC_SEED_RUNS)/aln_tile_1200-seed$$seed || exit 1; \
+	  signoff run signoff/aln_top_1200.toml --only drc --seed $$seed -j $(THREADS) --out $(DRC_SEED_RUNS)/aln_top_1200-seed$$seed || exit 1; \
+	done
+
+grade-drc-windows:
+	$(PYTHON_EXE) signoff/drc_windows.py --die $(DRC_DIE_aln_tile) --def $(GRADE)/aln_tile/6_final.def --min-wire-pct 90 \
+		--runs $(GRADE_SIGNOFF_TILE) $(wildcard $(DRC_SEED_RUNS)/aln_tile_1200-seed*)
+	$(PYTHON_EXE) signoff/drc_windows.py --die $(DRC_DIE_aln_top) --def $(GRADE)/aln_top/6_final.def --min-wire-pct 90 \
+		--runs $(GRADE_SIGNOFF_TOP) $(wildcard $(DRC_SEED_RUNS)/aln_top_1200-seed*)
 
 grade-pictures:
 	for picture in aln_tile_placed aln_tile_routed aln_top_placed aln_top_routed; do \
