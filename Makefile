@@ -1057,7 +1057,7 @@ grade-place: grade-work
 	$(grade_make) aln_tile-place aln_tile-views aln_top-place
 
 grade-layout: grade-work
-	$(grade_make) aln_tile-final aln_tile-abstract aln_tile-views aln_top-final
+	$(grade_make) aln_tile-place aln_tile-final aln_tile-abstract aln_tile-views aln_top-place aln_top-final
 
 grade-equiv: grade-work
 	$(grade_make) aln_tile-equiv-place

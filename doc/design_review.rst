@@ -237,3 +237,66 @@ No serious fault was found, and the plan carries the fixes below.
      - Release 1.0's held-reset figure is taken from the random two-state
        start and recorded, not judged.
      - the measurement run on release 1.0, a record only (eco-02)
+
+The plan's section on the 1.2 GHz grade and the grade's limits were reviewed in
+one round, by a reader who had no part in them, against the requirements, the
+whole plan and the released design's documents, records and constraints, by
+reading and arithmetic. One serious fault was found. The multiplier and blur
+budgets at 833 ps, the broadcast to the far tiles, the score read-out across the
+boundary, the top's registered ports against their budgets (443, 303 and
+348 ps left inside), the ring and shift entries, the new split of the drop,
+SLVT leakage against the idle and held-reset ratios, the throughput goal and
+the locked benches' use of the period were checked and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix in the plan
+     - covered by
+   * - G1
+     - The 1.2 GHz grade's tile has 47 um2 of room in its utilization band
+       (57.9% entering placement, the band ends at 59%), about 129 scan flops.
+       A carry-save product adds about 16 flops a lag, 500 in the tile: 62.1%
+       entering placement, and +0.7 mW a tile takes the top's drop to about
+       14.6 mV, over its 2.3%.
+     - serious
+     - No change adds registers to the tile. The tile is mapped at 943 ps and
+       enters placement at 57.9%, and layout closes 833 ps by flavour and
+       sizing. No RTL change was needed.
+     - the shares check on the grade's tile (57.9%) and the IR split on the
+       grade's layouts (grade-02)
+   * - G2
+     - SLVT on whole multiplier and adder cones puts about 270 cells a lag,
+       51% of the tile, in SLVT, and about 42% of the whole design, over 28%.
+     - minor
+     - SLVT only where the repair needs it on the worst paths, at most 28% at
+       each level and in all. LVT alone was tried and closes the tile only by
+       sizing (grade-01).
+     - the shares check at each level and in all (grade-02)
+   * - G3
+     - Budgets split from the 943 ps period are not derived again.
+       ``scan_en`` to the tiles' shift gates had +103.4 ps at 943 ps (flat),
+       about -7 ps at 833 ps, and the tile's ``bc_``, ``sc_`` and ``scan_*``
+       pin budgets are written for 943 ps.
+     - minor
+     - Every budget that the project split from the period is derived again
+       (*Dresden-ALN plan*, section Budgets at 833 ps), and every flat path
+       within 110 ps of failing at 943 ps was listed with its cause and fix.
+     - flat timing at 833 ps and both levels' sign-off (grade-01, grade-02)
+   * - G4
+     - The 256x32 SRAM's 1.14 mW does not follow 1.0 x 1.2 / 1.06 =
+       1.132 mW.
+     - minor
+     - Stated as rounded up, which is conservative.
+     - none needed
+   * - G5
+     - The grade's limits did not bound the one-period crossings and reset
+       assertion, so a copied 943 ps bound would pass at 833 ps.
+     - minor
+     - The top's grade limits set ``max_delay_ns = 0.833``, and the grade's
+       constraints bound them at 833 ps in both modes.
+     - sign-off's constraint check at the top (grade-02)

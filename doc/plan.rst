@@ -1330,6 +1330,104 @@ Power grid and IR drop
 - Macros are taken at their full-access power as given under Memories.
 
 
+The 1.2 GHz grade
+=================
+
+Release 2.0 is a faster grade of release 1.1: ``core_clk`` at 833 ps (1.2 GHz)
+at SS, 0.63 V and 100 C, with the same function, outline, pins and pin order at
+both levels, the same SRAMs and eight tiles. It is implemented again from
+synthesis of release 1.1's sources. Every other target of release 1.x holds.
+
+Synthesis and cell flavours
+---------------------------
+
+- The tile is mapped for release 1.x's 943 ps and enters placement at 57.9%,
+  inside its band of 57 to 59%. Mapped for 833 ps it needs 95 um2 more and
+  enters at 60.2%. Layout closes 833 ps by cell flavour, sizing and buffering,
+  which the placement density of 68% leaves room for.
+- The top is mapped for 833 ps and enters placement at 54.0%.
+- No register is added anywhere. The top's benches and clip period are those
+  of release 1.1.
+- The layout's repair picks each cell's flavour and size. SLVT is held to 28%
+  of the cells at each level and in all. Of the tile's 32 lags, each may take
+  about 108 more SLVT cells than release 1.0's 9.1% (28% of the routed tile's
+  17,700 cells is 4,960, and release 1.0 had 1,510).
+- With SLVT barred, the tile also closes, but by sizing: 161 um2 more of cells
+  after routing, which switch in every cycle and add to the top's drop. The
+  grade keeps SLVT on the worst paths' cells (grade-01).
+
+Budgets at 833 ps
+-----------------
+
+The neighbours' delays at the block's ports do not scale with the clock, so
+the top's port budgets stay in ps. The budgets that the project split from the
+period are derived again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - budget
+     - 943 ps
+     - 833 ps
+     - derivation at 833 ps
+   * - top ``scan_*`` in ``func``, outside
+     - 100 ps
+     - 100 ps
+     - the clock-to-output and short wire of a test controller's register
+       beside the block, which the clock does not shorten
+   * - tile ``bc_``, ``core_rst_n``, outside
+     - 470 ps
+     - 415 ps
+     - half the period; the top's side needs under 200 ps
+   * - tile ``sc_shift``, ``sc_score``, outside
+     - 600 ps
+     - 525 ps
+     - the top's side needs 400 ps and the tile's took 180 ps (grade-01); the
+       other 253 ps are split evenly
+   * - tile ``scan_*``, outside
+     - 470 ps
+     - 415 ps
+     - as the broadcast; 660 ps on ``scan_out`` was tried and is not taken
+       (grade-04)
+   * - crossings and reset assertion (``set_max_delay``)
+     - 943 ps
+     - 833 ps
+     - one core period, in both modes
+
+Inside the top, a port path then has 833 - 330 - 30 = 473 ps from the image
+pins, 333 ps from the rectangle pins and 378 ps to the result pins, 30 ps less
+after the port register's skew.
+
+Static drop
+-----------
+
+The dynamic current rises with the clock. Release 1.1's drops, 3.2 mV in the
+tile and 12.2 mV at the top, would grow to about 3.6 and 13.8 mV, and the top
+would exceed 2.0% (12.6 mV). The shares are therefore 0.7% (4.41 mV) in the
+tile and 2.3% (14.49 mV) at the top, 3% (18.9 mV) in all. The top takes the
+larger share because its upper layers carry little signal wire, while more
+straps in the tile would take M5 tracks from its pins and the broadcast. The
+SRAMs count at 2.83 and 1.14 mW, their full-access power at 1.06 GHz scaled to
+1.2 GHz and rounded up.
+
+With release 1.x's grid, the grade's top dropped 14.6 mV at the far east tile
+(grade-02), because each tile draws 9.2 mW at 833 ps and its M5 pins were fed
+only where the rail grid's M6 crosses them. The grade adds M6 straps over every
+tile at a quarter of the rail pitch (2.7 um), joined to the tile's M5 pins below
+and to M7 above, which took the top's drop to 11.5 mV (grade-03). The tile's own
+grid and pins, the straps around the tiles and the bump map are release 1.x's.
+
+Pins and outline
+----------------
+
+The pin placer does not give release 1.1's pins again, so the grade places and
+fixes every signal pin at the floorplan from a pin plan per level, taken from
+release 1.1's routed layouts and committed. The floorplans, the grids and the
+macro positions are release 1.x's. The grade's abstracts are compared with
+release 1.1's for outline, pins, pin order and obstructions.
+
+
 Targets and measured figures
 ============================
 

@@ -297,6 +297,24 @@ run reported them. Each run has a short record beside this file.
      - 0
      - 0
      - every report figure equal to release-03's but the bench's time; DEF and netlists byte-equal, GDS equal but for dates
+   * - grade-01
+     - both
+     - 1.2 GHz grade, trial at 833 ps: tile mapped at 833, 900 and 943 ps, top at 833 ps, released flow to routing; tile with SLVT barred
+     - +33.8 / +2.4 (flow, routed)
+     - 0
+     - +9.0 / +6.0 (flow, FF)
+     - 0
+     - 0
+     - tile 57.9% entering placement when mapped at 943 ps (60.2% at 833 ps); flat list at 943 ps: 4,366 endpoints in 16 classes within 110 ps
+   * - grade-02
+     - both
+     - grade built with the pin plan and signed off with --record
+     - +37.8 / +10.4
+     - 0
+     - +8.9 / +7.7 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; the top's drop of 14.62 mV is over its 2.3% of 0.63 V (own check)
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
