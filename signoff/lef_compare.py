@@ -48,6 +48,14 @@ class Tokens:
         self.position += 1
         return self.items[self.position - 1]
 
+    def ends(self, word, name, context):
+        if word != "END":
+            return False
+        end, line = self.next(context)
+        if end != name:
+            self.not_understood(line, context)
+        return True
+
     def statement(self, context):
         words = []
         while True:
@@ -98,10 +106,7 @@ def read_pin(tokens, name, macro):
     pin = {"attributes": {}, "shapes": []}
     while True:
         word, line = tokens.next(context)
-        if word == "END":
-            end, line = tokens.next(context)
-            if end != name:
-                tokens.not_understood(line, context)
+        if tokens.ends(word, name, context):
             return pin
         if word in PIN_KEYS:
             pin["attributes"][word] = " ".join(tokens.statement(context))
@@ -116,10 +121,7 @@ def read_macro(tokens, name):
     macro = {"name": name, "outline": {}, "pins": {}, "obs": []}
     while True:
         word, line = tokens.next(context)
-        if word == "END":
-            end, line = tokens.next(context)
-            if end != name:
-                tokens.not_understood(line, context)
+        if tokens.ends(word, name, context):
             return macro
         if word in OUTLINE_KEYS:
             macro["outline"].setdefault(word, []).append(tokens.statement(context))
