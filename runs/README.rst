@@ -315,10 +315,38 @@ run reported them. Each run has a short record beside this file.
      - 0
      - 0
      - SIGNOFF PASS at both levels; the top's drop of 14.62 mV is over its 2.3% of 0.63 V (own check)
+   * - grade-03
+     - aln_top
+     - M6 straps over the tiles and a second setup repair after the tree; sign-off stopped in DRC; flat timing
+     - +5.8 (sign-off) / -9.4 flat
+     - -9.4 flat
+     - +4.8 (FF, flow +4.4)
+     - 0
+     - 0
+     - drop 11.54 mV; flat miss at scan_out[14]
+   * - grade-04
+     - both
+     - tile scan outputs at 660 ps outside; then a ring scan-enable buffer; not taken
+     - -13.0 / -46.0 (flow)
+     - -275 / -2,214 (flow)
+     - +9.4 (flow)
+     - 0
+     - 0
+     - the tile's longer clock tree raised the top's mean arrival by about 45 ps
+   * - grade-05
+     - both
+     - grade-03's sources built again and signed off with --record; own checks
+     - +37.8 / +5.8
+     - 0 (flat -9.4)
+     - +8.9 / +4.8 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; every own check but flat timing passes
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
 ``aln_tile_routed.png`` and ``aln_top_routed.png`` are made from the final
 databases, ``aln_tile_eco1_routed.png`` and ``aln_top_eco1_routed.png`` from
-those of the ECO (release-03). Short excerpts of the sign-off runs' printed summaries are kept in
+those of the ECO (release-03), and the ``*_1200_*`` pictures from the grade's
+(grade-05). Short excerpts of the sign-off runs' printed summaries are kept in
 ``signoff-excerpts/``.
