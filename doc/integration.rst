@@ -88,8 +88,9 @@ again from synthesis of release 1.1's sources (runs grade-01 to grade-05).
   functional mode, a scan output that the tester samples only in shift. It is
   listed as open.
 - The grade's hand-off views are built with ``make handoff RELEASE=2.0`` into
-  ``build/handoff-2.0/``, with Liberty timed at 833 ps; they are not yet part
-  of a release run.
+  ``build/handoff-2.0/``, with Liberty timed at 833 ps. Their read-back does
+  not pass yet: the top's timing views differ from the layout's own port
+  timing by up to 15.4 ps, so they are not to be used until that is closed.
 
 
 Outline and pins

@@ -45,5 +45,11 @@ unload (+7.4 ps) and ``rect_valid`` (+12.9 ps); the 4,366 endpoints of the
 tiles' multipliers and accumulators that were within 110 ps at 943 ps all have
 more. The scan shift, four-state reset, gate check and power ratios ran on the
 same netlists in grade-03 and passed. The tile's DRC windows with seeds 1 and 2
-held 94.1% of its signal wire (grade-02); the top's seeds are recorded below
-where they finished.
+held 94.1% of its signal wire (grade-02). The top's full run and seeds 1 and 2
+checked windows that hold 83.8% of its signal wire, every one clean, under the
+90% needed; more seeds are to come, and the item stands in ``signoff/pending``.
+
+::
+
+  DRC_WINDOWS PASS: 94.1% of the signal wire checked, 90% needed
+  DRC_WINDOWS FAIL: 83.8% of the signal wire checked, 90% needed; the 31 unchecked windows with the most wire would reach it
