@@ -1044,13 +1044,19 @@ grade-pin-plan:
 GRADE_PARTS := $(wildcard flow/aln_tile/*_1200.tcl flow/aln_top/*_1200.tcl)
 GRADE_TILE_FLOW := $(filter flow/aln_tile/%,$(GRADE_PARTS)) $(wildcard flow/common/grade/*.tcl)
 GRADE_TOP_FLOW := $(filter flow/aln_top/%,$(GRADE_PARTS)) $(wildcard flow/common/grade/*.tcl)
+# A part that reads its stage's database itself takes the place of release 1.x's
+# script of that stage in the copy; the others follow release 1.x's script.
+GRADE_STAGES := flow/aln_tile/eco_1200.tcl
 
 .PHONY: grade-work grade-place grade-layout grade-equiv grade-early
 grade-work: grade-source
 	rm -rf $(GRADE_WORK) && mkdir -p $(GRADE_WORK)
 	rsync -a flow constraints $(GRADE_WORK)/
-	for part in $(filter-out %/pins_1200.tcl,$(GRADE_PARTS)); do \
+	for part in $(filter-out %/pins_1200.tcl $(GRADE_STAGES),$(GRADE_PARTS)); do \
 	  cat $${part%_1200.tcl}.tcl $$part > $(GRADE_WORK)/$${part%_1200.tcl}.tcl || exit 1; \
+	done
+	for part in $(GRADE_STAGES); do \
+	  cp $$part $(GRADE_WORK)/$${part%_1200.tcl}.tcl || exit 1; \
 	done
 
 grade-place: grade-work
