@@ -241,6 +241,13 @@ class Check:
                 self.rows.append((level, f"Liberty {corner}", f"{name} setup slack (ps), not compared",
                                   model_ports[name][0], own_ports[name][0], "-",
                                   "its bound ignores the clock latency, which the model cannot"))
+            crossing_pattern = r"^port_crossing (\S+) (\S+) setup (\S+) hold (\S+)$"
+            own_crossing = {name: setup for name, _, setup, _ in re.findall(crossing_pattern, own, re.M)}
+            model_crossing = {name: setup for name, _, setup, _ in re.findall(crossing_pattern, model, re.M)}
+            for name in sorted(set(own_crossing) - bounded):
+                self.rows.append((level, f"Liberty {corner}", f"{name} setup slack to another clock (ps), not compared",
+                                  model_crossing.get(name, "none"), own_crossing[name], "-",
+                                  "a crossing bound that ignores the clock latency, which the model cannot"))
 
     # NETLIST, PARASITICS AND CONSTRAINTS AGAINST SIGN-OFF
     # The worst slack of each mode and corner, as sign-off reported it. Where
