@@ -1389,7 +1389,8 @@ period are derived again.
      - 470 ps
      - 415 ps
      - as the broadcast; 660 ps on ``scan_out`` was tried and is not taken
-       (grade-04)
+       (grade-04); the tile's ECO stage moves the scan outputs' cells to SLVT
+       instead (grade-06)
    * - crossings and reset assertion (``set_max_delay``)
      - 943 ps
      - 833 ps
@@ -1398,6 +1399,17 @@ period are derived again.
 Inside the top, a port path then has 833 - 330 - 30 = 473 ps from the image
 pins, 333 ps from the rectangle pins and 378 ps to the result pins, 30 ps less
 after the port register's skew.
+
+The tile's scan outputs meet their 415 ps with about 190 ps to spare, so the
+flow leaves their two buffers in RVT. At the top, though, tile 7's chain ends
+cross the die to the west edge through 508 ps of repeaters, and the flat design
+missed 833 ps there by 9.4 ps (grade-05). Within the tile, the clock tree to
+the chain's last register is fixed by the balance of the gated branches, and a
+tighter budget changed that tree and cost the top's core-to-ring bound
+(grade-04). The grade's tile ECO stage therefore moves only the cells between
+each chain's last register and its port, four in all, from RVT to SLVT. An
+ASAP7 cell of one flavour has the outline and pins of its twins, so no wire
+moves, and the scan outputs gain 31 to 34 ps (grade-06).
 
 Static drop
 -----------
