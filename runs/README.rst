@@ -342,11 +342,29 @@ run reported them. Each run has a short record beside this file.
      - 0
      - 0
      - SIGNOFF PASS at both levels; every own check but flat timing passes
+   * - grade-06
+     - both
+     - the tile's scan outputs' four cells to SLVT in its ECO stage; top from clock tree synthesis; --record
+     - +37.8 / +6.6
+     - 0
+     - +8.9 / +6.8 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; flat timing met (+2.9 ps), every own check passes
+   * - grade-07
+     - both
+     - commit e9e68f5 from a clean clone, --record; own checks; hand-off views and read-back
+     - +37.8 / +0.9
+     - 0
+     - +8.9 / +6.4 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; flat +3.1 ps; every own check and the hand-off read-back pass; DRC seeds not run
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
 ``aln_tile_routed.png`` and ``aln_top_routed.png`` are made from the final
 databases, ``aln_tile_eco1_routed.png`` and ``aln_top_eco1_routed.png`` from
 those of the ECO (release-03), and the ``*_1200_*`` pictures from the grade's
-(grade-05). Short excerpts of the sign-off runs' printed summaries are kept in
+(grade-07). Short excerpts of the sign-off runs' printed summaries are kept in
 ``signoff-excerpts/``.

@@ -84,18 +84,18 @@ aln_top_1200,bench_clip_cycles,5122
 aln_top_1200,bench_lags_h,16
 aln_top_1200,bench_power_from_ns,6926
 aln_top_1200,bench_power_to_ns,19726
-aln_top_1200,cell_area_um2,5002.91
+aln_top_1200,cell_area_um2,5088.96
 aln_top_1200,clip_cycles_margin,38
 aln_top_1200,clip_rate_khz,234.377
 aln_top_1200,core_area_um2,115910
 aln_top_1200,die_area_um2,119141
 aln_top_1200,excepted_endpoints,476
 aln_top_1200,exceptions,11
-aln_top_1200,hold_slack_ns,0.006841
+aln_top_1200,hold_slack_ns,0.006449
 aln_top_1200,max_delays_ns,0.833
 aln_top_1200,period_ns,0.833
-aln_top_1200,power_mw,137.246
-aln_top_1200,setup_slack_ns,0.006568
+aln_top_1200,power_mw,137.22
+aln_top_1200,setup_slack_ns,0.000922
 aln_top_1200,synth_cells,19912
 aln_top_1200,timed_endpoints,31102
-aln_top_1200,wire_length_um,332116
+aln_top_1200,wire_length_um,333478
