@@ -276,7 +276,7 @@ the locked benches' use of the period were checked and found sound.
      - SLVT only where the repair needs it on the worst paths, at most 28% at
        each level and in all. LVT alone was tried and closes the tile only by
        sizing (grade-01).
-     - the shares check at each level and in all (grade-02)
+     - the shares check at each level and in all (grade-02, grade-07)
    * - G3
      - Budgets split from the 943 ps period are not derived again.
        ``scan_en`` to the tiles' shift gates had +103.4 ps at 943 ps (flat),
@@ -286,7 +286,8 @@ the locked benches' use of the period were checked and found sound.
      - Every budget that the project split from the period is derived again
        (*Dresden-ALN plan*, section Budgets at 833 ps), and every flat path
        within 110 ps of failing at 943 ps was listed with its cause and fix.
-     - flat timing at 833 ps and both levels' sign-off (grade-01, grade-02)
+     - flat timing at 833 ps and both levels' sign-off (grade-01, grade-02,
+       grade-07)
    * - G4
      - The 256x32 SRAM's 1.14 mW does not follow 1.0 x 1.2 / 1.06 =
        1.132 mW.
@@ -299,4 +300,4 @@ the locked benches' use of the period were checked and found sound.
      - minor
      - The top's grade limits set ``max_delay_ns = 0.833``, and the grade's
        constraints bound them at 833 ps in both modes.
-     - sign-off's constraint check at the top (grade-02)
+     - sign-off's constraint check at the top (grade-02, grade-07)
