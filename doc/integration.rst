@@ -66,34 +66,36 @@ Release 2.0 runs ``core_clk`` at 833 ps (1.2 GHz) at SS, 0.63 V and 100 C. It
 is a drop-in for release 1.1: the function at every port, the outline, the pins
 and their order, the SRAMs and the eight tiles are the same, and so are
 ``ring_clk`` (10 ns), the shift mode and every port budget in ps. It was built
-again from synthesis of release 1.1's sources (runs grade-01 to grade-07).
+again from synthesis of release 1.1's sources (runs grade-01 to grade-07), and
+released as commit ``78a8161`` (run release-05).
 
-- Both grade levels gave SIGNOFF PASS: the tile with +37.8 ps of setup at SS
-  and +8.9 ps of hold at FF, the top with +0.9 ps and +6.4 ps (grade-07).
-  Flat timing across both levels meets 833 ps with +3.1 ps (grade-07).
+- Both grade levels gave SIGNOFF PASS, with ``--release`` too: the tile with
+  +37.8 ps of setup at SS and +8.9 ps of hold at FF, the top with +0.9 ps and
+  +6.4 ps (release-05). Flat timing across both levels meets 833 ps with
+  +3.1 ps (release-05).
 - The abstracts of both levels compare equal to release 1.1's: outline, every
   pin's shapes, the pin order on each edge and the obstructions.
 - Power at 1.2 GHz, TT: the tile draws 9.23 mW at full load in sign-off
   (7.73 mW in release 1.1). The top's standard cells draw 82.77 mW at full
   load in the project's check, and sign-off's total with the SRAMs and tiles
   is 137.2 mW, an estimate. Idle, partial load and held core reset come to
-  4.9%, 54.3% and 5.7% of full load (grade-07).
+  4.9%, 54.3% and 5.7% of full load (release-05).
 - Static drop with our bump map: tile 3.78 mV (0.60% of 0.63 V), top
   11.54 mV (1.83%), against shares of 0.7% and 2.3%. The top's grid adds M6 straps over
   each tile at a 2.7 um pitch, which the chip team sees only as more metal
   inside the block.
 - Cell mix: SLVT is 20.3% of the tile's cells and 9.9% of the top's (18.1% in
-  all), against 9.1% in release 1.1 (grade-07). Each tile's scan outputs are
+  all), against 9.1% in release 1.1 (release-05). Each tile's scan outputs are
   driven by SLVT cells. Sign-off counts 1.25 mW of the top's
   standard cells as leakage at TT, under 1% of its power.
 - The grade's hand-off views are built with ``make handoff RELEASE=2.0`` into
   ``build/handoff-2.0/``, with Liberty timed at 833 ps, and read back within
-  their tolerances at both levels (grade-07). A timing view cannot hold a
+  their tolerances at both levels (release-05). A timing view cannot hold a
   bound that ignores the clock latency: the top's reset ports and the
   crossing of ``scan_en`` to ``ring_clk`` are timed by the top's constraints,
   and the read-back lists them as not compared.
-- The grade is not yet released: its release run and the DRC seeds of its
-  layouts are still to come.
+- Sign-off's DRC checked windows holding 94.1% of the tile's routed signal
+  wire and 95.3% of the top's, all clean (release-05).
 
 
 Outline and pins

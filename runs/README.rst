@@ -360,11 +360,20 @@ run reported them. Each run has a short record beside this file.
      - 0
      - 0
      - SIGNOFF PASS at both levels; flat +3.1 ps; every own check and the hand-off read-back pass; DRC seeds not run
+   * - release-05
+     - both
+     - clean clone of 78a8161: release 1.0 and 1.1 sign-off with the record, the grade's sign-off with --record and --release, own checks on all three, hand-off views, DRC seeds of the grade, layout digests
+     - +37.8 / +0.9
+     - 0
+     - +8.9 / +6.4 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS for all eight runs; grade figures equal to grade-07's; DRC windows of the grade 94.1% / 95.3% of signal wire, clean; releases 1.0 and 1.1 with release-04's digests
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
 ``aln_tile_routed.png`` and ``aln_top_routed.png`` are made from the final
 databases, ``aln_tile_eco1_routed.png`` and ``aln_top_eco1_routed.png`` from
 those of the ECO (release-03), and the ``*_1200_*`` pictures from the grade's
-(grade-07). Short excerpts of the sign-off runs' printed summaries are kept in
-``signoff-excerpts/``.
+(grade-07; release-05 drew the same). Short excerpts of the sign-off runs'
+printed summaries are kept in ``signoff-excerpts/``.
