@@ -1,9 +1,9 @@
 release-05: release 2.0, the 1.2 GHz grade, with releases 1.0 and 1.1 rebuilt
 ==============================================================================
 
-The release run of release 2.0. We cloned commit ``78a8161`` into a fresh
-folder beside the working checkout, linked its ``build/`` to an empty folder,
-and ran every step with an empty HOME, from one driver script that started
+The release run of release 2.0. Commit ``78a8161`` was cloned into a fresh
+folder beside the working checkout, its ``build/`` linked to an empty folder,
+and every step run with an empty HOME, from one driver script that started
 each step once the files it reads were written. Times are UTC on 2026-12-22.
 
 1. ``make eco-source THREADS=8`` (17:54), alone, since both builds below read
