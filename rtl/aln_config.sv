@@ -13,6 +13,7 @@ module aln_config
   // TOGGLE CROSSING
   logic toggle_sync;
   logic toggle_seen;
+  logic after_reset;
   logic update;
 
   aln_sync u_toggle_sync (
@@ -21,16 +22,15 @@ module aln_config
     .sync_out (toggle_sync)
   );
 
-  // Reset leaves the seen toggle inverted, so the core copies the holding register
-  // once right after reset and takes whatever the ring holds.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      toggle_seen <= ~toggle_sync;
-    else
-      toggle_seen <= toggle_sync;
-  end
+  always_ff @(posedge clk)
+    toggle_seen <= toggle_sync;
 
-  assign update = toggle_sync ^ toggle_seen;
+  // The copy on the first clock after reset comes from a flag that reset sets, not
+  // from the toggle, so a toggle change on the last reset edge cannot cancel it.
+  always_ff @(posedge clk)
+    after_reset <= ~rst_n;
+
+  assign update = (toggle_sync ^ toggle_seen) | after_reset;
 
   // PENDING CONFIGURATION
   logic pending_clk;
