@@ -43,7 +43,9 @@ Ports
      - ``ring_clk``
      - in
      - 1
-     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns, asynchronous to ``core_clk``. It may be stopped outside a ring
+       reset, and the holding register and the core's configuration then keep
+       their values.
    * - resets
      - ``core_rst_n``
      - in
@@ -185,10 +187,12 @@ y0 <= y < y1.
 - Rectangles of a clip are expected not to overlap. Where they do, coverage adds
   and saturates at 255, as for any two rectangles that share a pixel.
 - ``rect_ready`` is low in reset, during the coverage clear of 256 cycles after
-  a core reset, after the last rectangle of a clip until that clip's coverage
-  buffer is handed to the blur, and while no coverage buffer is free for a new
-  clip. It is also low while the rasterizer's two-word input queue is full,
-  which happens when rectangles arrive faster than their word updates.
+  a core reset, from the cycle after the last rectangle of a clip until that
+  clip's coverage buffer is handed to the blur, and while no coverage buffer is
+  free for a new clip. It is also low while the rasterizer's two-word input
+  queue is full, which happens when rectangles arrive faster than their word
+  updates. It is high in every other cycle. A coverage buffer is free again
+  once the blur has finished with it.
 - A clip takes the pending configuration in the cycle in which its first
   rectangle is accepted (see Configuration ring).
 
@@ -214,7 +218,9 @@ The image writer counts accepted beats from 0 and realigns on ``img_last``:
   window boundary after the reset loses nothing.
 
 ``img_ready`` is low in reset, for the two cycles after every accepted beat
-with ``img_last``, and while no image set is free.
+with ``img_last``, and while no image set is free. It is high in every other
+cycle. A set is free again once the feeder has finished its clip's
+correlation.
 
 Clip k and window k (the k-th rectangle clip and the k-th complete window since
 the last core reset) are paired. Rectangles and windows may arrive in any order
@@ -308,7 +314,9 @@ behind it.
 - On a ``ring_clk`` edge with ``cfg_load`` high the holding register takes the
   shift register, the shift register holds (``cfg_in`` is not sampled), and the
   update toggle flips.
-- Consecutive ``cfg_load`` pulses must be at least 4 ring cycles apart.
+- Consecutive ``cfg_load`` pulses must be at least 4 ring cycles apart. A
+  pulse on a ring edge in reset, the two edges after ``ring_rst_n`` rises
+  included, is ignored and does not count.
 
 .. list-table::
    :header-rows: 1
@@ -429,9 +437,9 @@ sequence counter is reset) and both edge flags clear. Score, dx and dy came
 through the unload's and the peak fit's registers, which loaded in reset as
 well, and read 0 from the eighth reset edge on. A shorter reset left other
 values in them. qx came from the score buffer's read register, which took the
-macro's output without an access, so qx was not specified. qy kept the last y
-offset. After the reset the word held what the last reset edge had loaded,
-until the first result.
+macro's output without an access. qx and qy were not specified. After the
+reset the word held what the last reset edge had loaded, until the first
+result.
 
 Ring reset alone (``ring_rst_n`` low, core running):
 
@@ -441,6 +449,9 @@ Ring reset alone (``ring_rst_n`` low, core running):
 - On the first ring clock after reset the toggle flips once, so the core copies
   the defaults into its pending configuration. That edge also shifts or loads
   as usual.
+- A clip whose first rectangle is accepted from the first ring reset edge up to
+  the 4th ``core_clk`` edge after the first ring clock after the reset takes
+  either its previous configuration or the defaults.
 - Clips in flight keep their own configuration. Core traffic goes on without a
   pause.
 
@@ -478,10 +489,11 @@ Requests that meet
        senders restart with the same clip, and its result is the first after
        the reset, with sequence number 0.
    * - core reset while a result is offered
-     - The result is lost and ``res_valid`` falls on the first ``core_clk``
-       edge after ``core_rst_n`` falls. ``res_data`` keeps the lost result
-       until the first result after the reset, unless a result waiting behind
-       it loads on the first reset edge (see Resets).
+     - ``res_valid`` falls on the first ``core_clk`` edge after ``core_rst_n``
+       falls. The result is lost, unless ``res_ready`` is high on that edge:
+       then the result is transferred and counts as taken. ``res_data`` keeps
+       that result until the first result after the reset, unless a result
+       waiting behind it loads on the first reset edge (see Resets).
    * - ring reset with ``cfg_load`` high on its first clock
      - The toggle flips once. The holding register takes the shift register,
        which holds the defaults, and the core takes the defaults.

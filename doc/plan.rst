@@ -85,6 +85,9 @@ x = 0 to 63 and every lag adds one product. This gives:
 - The clip period target is 5,120 + 40 = 5,160 cycles, measured from result to
   result in steady state. The 40 cycles cover the buffer swap and the control
   between clips. At 943 ps this is 4.87 us, or about 205,000 clips per second.
+  When tile enables change between clips, single intervals differ from the
+  feeding period by 2H cycles per tile of difference, and the target holds for
+  their mean.
 - The sequencer runs the rows of a clip back to back and idles two cycles
   between clips (the buffer release, then a fresh full flag). The feeding
   period is 64 x (64 + H) + 2 = 5,122 cycles whenever the buffers and the
