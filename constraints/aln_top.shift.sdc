@@ -50,9 +50,11 @@ set_output_delay {*}$ring_outside -min 0 $ring_out
 
 # RING TO CORE
 # The update toggle enters a two-stage synchronizer and the core copies the
-# holding register only after the synchronized toggle changes, so both must
-# arrive within one core period of the functional clock; hold is meaningless
-# between unrelated clocks.
+# holding register after the synchronized toggle changes, so both must arrive
+# within one core period of the functional clock. The copy on the first clock
+# after a core reset does not wait for the toggle, and a load that it meets is
+# copied again once its toggle arrives. Hold is meaningless between unrelated
+# clocks.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 943
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 

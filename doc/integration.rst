@@ -457,8 +457,10 @@ Clocks, resets and modes
 
 - The two clocks are asynchronous. The ring's update toggle reaches the core
   through a two-stage synchronizer, and the holding register is held still
-  while the core copies it. The only path from the core to the ring is
-  ``scan_en``.
+  while the core copies it on a toggle change. The copy on the first clock
+  after a core reset does not wait for the toggle and can meet a load, whose
+  toggle change copies the register again on the 3rd or 4th core edge after
+  the loading ring edge, before any clip can start. The only path from the core to the ring is ``scan_en``.
 - The top's tree balances the tiles' clock pins against the tiles' own
   insertion delay. ``core_clk`` skew over the top's registers is 42.2 ps at SS
   and the clock slew at the registers 25.8 ps at TT (sign-off, release-02).

@@ -484,6 +484,12 @@ Configuration crossing:
   bus is constrained by a maximum delay of one core period, without clock skew,
   from the holding register to the pending register. The synchronizer's first
   stage is the only other crossing.
+- On the first clock after a core reset the core copies the holding register
+  once more, from a flag that the reset sets and without waiting for the
+  toggle. That copy can meet a load that is changing the holding register. The
+  load's own toggle change then copies the register again on the 3rd or 4th
+  core edge after the loading ring edge, inside the 256-cycle coverage clear and
+  so before any clip can take the pending configuration.
 - Nothing crosses from the core to the ring.
 
 Modes:

@@ -112,7 +112,7 @@ reason = "the ring's update toggle reaches the core through a two-stage synchron
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.holding"]
-reason = "the core copies the holding register only after the synchronized toggle has changed, and the ring holds it for at least four ring cycles"
+reason = "the core copies the holding register after the synchronized toggle has changed, and the ring holds it for at least four ring cycles; the copy on the first clock after a core reset does not wait for the toggle and can meet a load, whose toggle change copies the register again on the 3rd or 4th core edge, inside the 256-cycle coverage clear and before any clip starts"
 
 [[crossing]]
 scheme = "reset"
