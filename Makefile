@@ -1046,7 +1046,7 @@ GRADE_TILE_FLOW := $(filter flow/aln_tile/%,$(GRADE_PARTS)) $(wildcard flow/comm
 GRADE_TOP_FLOW := $(filter flow/aln_top/%,$(GRADE_PARTS)) $(wildcard flow/common/grade/*.tcl)
 # A part that reads its stage's database itself takes the place of release 1.x's
 # script of that stage in the copy; the others follow release 1.x's script.
-GRADE_STAGES := flow/aln_tile/eco_1200.tcl
+GRADE_STAGES := flow/aln_tile/eco_1200.tcl flow/aln_top/eco_1200.tcl
 
 .PHONY: grade-work grade-place grade-layout grade-equiv grade-early
 grade-work: grade-source
