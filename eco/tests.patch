@@ -175,7 +175,7 @@ diff -ruN a/tb/aln_gate_check.sv b/tb/aln_gate_check.sv
 diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
 --- a/tb/aln_tb.sv
 +++ b/tb/aln_tb.sv
-@@ -24,6 +24,8 @@
+@@ -25,6 +25,8 @@
    localparam int IDLE_CYCLES = 6000;
    localparam int SETTLE_RING_CYCLES = 5;
    localparam int RESET_CORE_CYCLES = 12;
@@ -184,7 +184,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    localparam int BLOCKED_CYCLES = 16;
  
    // RUN SETTINGS
-@@ -55,11 +57,20 @@
+@@ -56,11 +58,20 @@
                       $signed(word[55:47]), word[56], word[57], word[63:58]);
    endfunction
  
@@ -208,7 +208,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    int  rect_next = 0;                  // next rectangle word to offer
    int  rect_stop = 0;                  // words from here on are held back
    int  rect_restart = -1;
-@@ -112,16 +123,50 @@
+@@ -113,16 +124,50 @@
    endfunction
  
    // PORT CHECKS
@@ -266,7 +266,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    endfunction
  
    // RECTANGLE SENDER
-@@ -220,21 +265,28 @@
+@@ -221,21 +266,28 @@
  
    // Every port is sampled and driven on the rising edge, as a registered neighbour would.
    always @(posedge core_clk) begin
@@ -303,25 +303,19 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    end
  
    // RING MODEL
-@@ -329,7 +381,7 @@
-   end
+@@ -345,9 +397,9 @@
+     image_stop = windows * BEATS;
+   endtask
  
-   // CORE RESET
 -  task automatic core_reset_pulse(int restart_clip, bit restart_image);
 +  task automatic core_reset_pulse(int restart_clip, bit restart_image, int length);
-     @(posedge core_clk);
-     #(period_ns / 4.0);
-     core_rst_n = 1'b0;
-@@ -339,7 +391,7 @@
-     result_restart = int'(plan[6]);
-     rect_stop = rect_count;
-     image_stop = windows * BEATS;
+     core_reset_assert(restart_clip, restart_image, int'(plan[6]));
 -    repeat (RESET_CORE_CYCLES) @(posedge core_clk);
 +    repeat (length) @(posedge core_clk);
      #(period_ns / 4.0);
      core_rst_n = 1'b1;
    endtask
-@@ -375,23 +427,23 @@
+@@ -431,23 +483,23 @@
      while (rect_next != rect_stop || image_next != image_stop)
        @(posedge core_clk);
      $display("core reset after %0d results, at rectangle %0d and beat %0d", result_next, rect_next, image_next);
@@ -349,7 +343,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    task automatic run_reset_ahead();
      int reset_beat;
      rect_stop = clip_start(int'(plan[9])) + int'(plan[10]);
-@@ -401,7 +453,7 @@
+@@ -457,7 +509,7 @@
             || image_blocked < BLOCKED_CYCLES)
        @(posedge core_clk);
      $display("core reset at cycle %0d after %s, refused for %0d cycles", cycle, stream_state(), image_blocked);
@@ -358,7 +352,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
      wait_results();
    endtask
  
-@@ -438,7 +490,7 @@
+@@ -494,7 +546,7 @@
    // MAIN
    task automatic load_case();
      string folder;

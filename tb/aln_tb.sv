@@ -18,6 +18,7 @@ module aln_tb;
   localparam int RING_RESET = 2;
   localparam int RING_RESET_LOAD = 3;
   localparam int RING_RESET_SHIFT = 4;
+  localparam int CORE_RESET_LOAD = 5;
 
   // TIMING
   localparam int TAIL_CYCLES = 1000;
@@ -98,7 +99,7 @@ module aln_tb;
     for (int index = clip; index >= 0; index--) begin
       kind = clip_action(index) >> 8;
       word = config_words[clip_action(index) % 256];
-      if (kind == LOAD || kind == RING_RESET_SHIFT)
+      if (kind == LOAD || kind == RING_RESET_SHIFT || kind == CORE_RESET_LOAD)
         return $countones(word.tile_enable);
       if (kind != 0)
         return $countones(RING_DEFAULT.tile_enable);
@@ -286,11 +287,11 @@ module aln_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  task automatic run_action(int action);
+  task automatic run_action(int clip);
     int kind;
     int target;
-    kind = action >> 8;
-    target = action % 256;
+    kind = clip_action(clip) >> 8;
+    target = clip_action(clip) % 256;
     case (kind)
       LOAD: begin
         ring_shift_word(config_words[target]);
@@ -315,33 +316,88 @@ module aln_tb;
         ring_shift_word(config_words[target]);
         ring_load();
       end
-      default: fail($sformatf("unknown action %h", action));
+      CORE_RESET_LOAD: begin
+        core_reset_load(clip, config_words[target]);
+      end
+      default: fail($sformatf("unknown action %h", clip_action(clip)));
     endcase
   endtask
 
   initial begin : actions
     forever begin
       wait (ring_started && action_request > action_done);
-      run_action(clip_action(action_request));
+      run_action(action_request);
       repeat (SETTLE_RING_CYCLES) @(posedge ring_clk);
       action_done = action_request;
     end
   end
 
   // CORE RESET
-  task automatic core_reset_pulse(int restart_clip, bit restart_image);
+  task automatic core_reset_assert(int restart_clip, bit restart_image, int restart_result);
     @(posedge core_clk);
     #(period_ns / 4.0);
     core_rst_n = 1'b0;
     rect_restart = restart_clip;
     if (restart_image)
       image_restart = restart_clip;
-    result_restart = int'(plan[6]);
+    result_restart = restart_result;
     rect_stop = rect_count;
     image_stop = windows * BEATS;
+  endtask
+
+  task automatic core_reset_pulse(int restart_clip, bit restart_image);
+    core_reset_assert(restart_clip, restart_image, int'(plan[6]));
     repeat (RESET_CORE_CYCLES) @(posedge core_clk);
     #(period_ns / 4.0);
     core_rst_n = 1'b1;
+  endtask
+
+  // Core edges as the bench sees them
+  realtime core_edge_time = 0.0;
+  realtime core_period = 0.0;
+
+  always @(posedge core_clk) begin
+    core_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  function automatic bit mid_core_period(realtime moment);
+    real phase;
+    phase = (moment - core_edge_time) / core_period;
+    phase -= $floor(phase);
+    return phase >= 0.4 && phase <= 0.6;
+  endfunction
+
+  // A load in a core reset whose toggle leaves the core's two-stage synchronizer on the last reset edge. The
+  // load edge R and the rise of core_rst_n both fall near the middle of one core period, so the two core edges
+  // after R are reset edges at any core period, and only the copy on the first clock after reset brings the word.
+  task automatic core_reset_load(int clip, logic [RING_W-1:0] word);
+    realtime load_edge;
+    int skipped = 0;
+    wait (result_next >= clip);
+    core_reset_assert(clip, 1'b1, clip);
+
+    // R comes 57.5 ring periods after the falling edge that the shift starts from.
+    @(negedge ring_clk);
+    while (!mid_core_period($realtime + (RING_W + 1.5) * RING_PERIOD_NS)) begin
+      if (++skipped > 1000)
+        fail("no ring edge falls mid-way between core edges");
+      @(negedge ring_clk);
+    end
+    ring_shift_word(word);
+    @(negedge ring_clk);
+    cfg_in = 1'b0;
+    cfg_load = 1'b1;
+    load_edge = $realtime + RING_PERIOD_NS / 2.0;
+
+    // release mid-way between the last core edge before R and the next
+    @(posedge core_clk);
+    while ($realtime + core_period < load_edge)
+      @(posedge core_clk);
+    #(core_period / 2.0);
+    core_rst_n = 1'b1;
+    @(negedge ring_clk);
+    cfg_load = 1'b0;
   endtask
 
   // RUNS
