@@ -26,6 +26,7 @@ LOAD = 1                  # shift a configuration word and pulse cfg_load
 RING_RESET = 2            # ring reset alone
 RING_RESET_LOAD = 3       # ring reset, cfg_load high on the first ring clock after it
 RING_RESET_SHIFT = 4      # ring reset, shift from the first ring clock after it, then cfg_load
+CORE_RESET_LOAD = 5       # core reset, shift and cfg_load, released as the toggle crosses
 
 IDENTITY = model.Config((4095, 0, 0, 0), 0xFF)
 U = model.SUBPIXELS
@@ -186,12 +187,12 @@ class Case:
             core.settle()
 
         kind, target = action
-        if kind != LOAD:
+        if kind in (RING_RESET, RING_RESET_LOAD, RING_RESET_SHIFT):
             ring.reset()
             core.settle()
         if kind == RING_RESET_LOAD:
             clock(0, 1)
-        if kind in (LOAD, RING_RESET_SHIFT):
+        if kind in (LOAD, RING_RESET_SHIFT, CORE_RESET_LOAD):
             word = self.configs[target].pack()
             for index in range(model.RING_BITS):
                 clock((word >> index) & 1, 0)
@@ -211,6 +212,9 @@ class Case:
                 core.core_reset()
                 pairing.core_reset()
             if clip["action"] is not None:
+                if clip["action"][0] == CORE_RESET_LOAD:
+                    core.core_reset()
+                    pairing.core_reset()
                 self.apply(ring, core, clip["action"])
             config = core.start_clip()
             rects = [model.decode_rect(word)[0] for word in clip["words"]]
@@ -347,6 +351,19 @@ def case_core_reset(lags_h):
     case.reset_beat = 150
     case.hold_clip = 2
     case.hold_rects = len(case.clips[2]["words"]) // 2
+
+    # A second reset, in which a word that enables tile 0 alone is loaded as the reset ends. The clip after
+    # it peaks in tile 5 with the defaults, so a core that kept them shows a lag far from tile 0.
+    tile0 = model.Config(IDENTITY.coefs, 0x01)
+    rects, image = realistic_clip(rng, lags_h, (7, 10))
+    case.clip(rects, image, (CORE_RESET_LOAD, case.config(tile0)))
+    case.evaluate()
+    loaded = case.clips[-1]["result"]
+    if loaded.dy > 1 or not loaded.edge_y:
+        raise RuntimeError("core reset: the clip after the load does not peak in tile 0")
+    for other in (model.DEFAULT_CONFIG, held):
+        if model.clip_result(rects, image, other, lags_h) == loaded:
+            raise RuntimeError(f"core reset: the clip after the load gives the same result with {other}")
     return case
 
 
