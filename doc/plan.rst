@@ -641,9 +641,11 @@ These sizes follow the top's cell area until RTL freeze.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit ``558e775``, the last RTL change, made after the
-first placed and routed runs of both levels. From then on an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit ``558e775``, made after the first placed and
+routed runs of both levels. From then on an RTL change needs a reason from a
+report, a review or a failing test. One change followed, for a failing test:
+commit ``c8b8a4d`` mends the configuration's copy after a core reset with one
+register and an OR term at the top, and the outline stays.
 
 The outline follows from the utilization targets on the netlists synthesized
 from that commit, as derived above:
