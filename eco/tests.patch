@@ -175,7 +175,7 @@ diff -ruN a/tb/aln_gate_check.sv b/tb/aln_gate_check.sv
 diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
 --- a/tb/aln_tb.sv
 +++ b/tb/aln_tb.sv
-@@ -25,6 +25,8 @@
+@@ -26,6 +26,8 @@
    localparam int IDLE_CYCLES = 6000;
    localparam int SETTLE_RING_CYCLES = 5;
    localparam int RESET_CORE_CYCLES = 12;
@@ -184,7 +184,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    localparam int BLOCKED_CYCLES = 16;
  
    // RUN SETTINGS
-@@ -56,11 +58,20 @@
+@@ -57,11 +59,20 @@
                       $signed(word[55:47]), word[56], word[57], word[63:58]);
    endfunction
  
@@ -208,7 +208,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    int  rect_next = 0;                  // next rectangle word to offer
    int  rect_stop = 0;                  // words from here on are held back
    int  rect_restart = -1;
-@@ -113,16 +124,50 @@
+@@ -117,16 +128,50 @@
    endfunction
  
    // PORT CHECKS
@@ -266,7 +266,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    endfunction
  
    // RECTANGLE SENDER
-@@ -221,21 +266,28 @@
+@@ -225,21 +270,28 @@
  
    // Every port is sampled and driven on the rising edge, as a registered neighbour would.
    always @(posedge core_clk) begin
@@ -303,7 +303,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    end
  
    // RING MODEL
-@@ -345,9 +397,9 @@
+@@ -352,9 +404,9 @@
      image_stop = windows * BEATS;
    endtask
  
@@ -315,7 +315,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
      #(period_ns / 4.0);
      core_rst_n = 1'b1;
    endtask
-@@ -431,23 +483,23 @@
+@@ -475,23 +527,23 @@
      while (rect_next != rect_stop || image_next != image_stop)
        @(posedge core_clk);
      $display("core reset after %0d results, at rectangle %0d and beat %0d", result_next, rect_next, image_next);
@@ -343,7 +343,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
    task automatic run_reset_ahead();
      int reset_beat;
      rect_stop = clip_start(int'(plan[9])) + int'(plan[10]);
-@@ -457,7 +509,7 @@
+@@ -501,7 +553,7 @@
             || image_blocked < BLOCKED_CYCLES)
        @(posedge core_clk);
      $display("core reset at cycle %0d after %s, refused for %0d cycles", cycle, stream_state(), image_blocked);
@@ -352,7 +352,7 @@ diff -ruN a/tb/aln_tb.sv b/tb/aln_tb.sv
      wait_results();
    endtask
  
-@@ -494,7 +546,7 @@
+@@ -538,7 +590,7 @@
    // MAIN
    task automatic load_case();
      string folder;

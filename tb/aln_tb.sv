@@ -19,6 +19,7 @@ module aln_tb;
   localparam int RING_RESET_LOAD = 3;
   localparam int RING_RESET_SHIFT = 4;
   localparam int CORE_RESET_LOAD = 5;
+  localparam int LOAD_AT_START = 6;
 
   // TIMING
   localparam int TAIL_CYCLES = 1000;
@@ -93,13 +94,16 @@ module aln_tb;
   endfunction
 
   // Tiles that a clip enables, from the last action at or before it: a load, or a ring reset to the defaults.
+  // A load at the clip's own start reaches only the clips after it.
   function automatic int clip_tiles(int clip);
     int kind;
     ring_cfg_t word;
     for (int index = clip; index >= 0; index--) begin
       kind = clip_action(index) >> 8;
       word = config_words[clip_action(index) % 256];
-      if (kind == LOAD || kind == RING_RESET_SHIFT || kind == CORE_RESET_LOAD)
+      if (kind == LOAD_AT_START && index == clip)
+        continue;
+      if (kind == LOAD || kind == RING_RESET_SHIFT || kind == CORE_RESET_LOAD || kind == LOAD_AT_START)
         return $countones(word.tile_enable);
       if (kind != 0)
         return $countones(RING_DEFAULT.tile_enable);
@@ -319,6 +323,9 @@ module aln_tb;
       CORE_RESET_LOAD: begin
         core_reset_load(clip, config_words[target]);
       end
+      LOAD_AT_START: begin
+        load_at_start(clip, config_words[target]);
+      end
       default: fail($sformatf("unknown action %h", clip_action(clip)));
     endcase
   endtask
@@ -368,14 +375,10 @@ module aln_tb;
     return phase >= 0.4 && phase <= 0.6;
   endfunction
 
-  // A load in a core reset whose toggle leaves the core's two-stage synchronizer on the last reset edge. The
-  // load edge R and the rise of core_rst_n both fall near the middle of one core period, so the two core edges
-  // after R are reset edges at any core period, and only the copy on the first clock after reset brings the word.
-  task automatic core_reset_load(int clip, logic [RING_W-1:0] word);
-    realtime load_edge;
+  // Shifts the word and raises cfg_load so that the load edge R falls mid-way between two core edges, and
+  // returns on the last core edge before R with cfg_load still high.
+  task automatic mid_core_load(logic [RING_W-1:0] word, output realtime load_edge);
     int skipped = 0;
-    wait (result_next >= clip);
-    core_reset_assert(clip, 1'b1, clip);
 
     // R comes 57.5 ring periods after the falling edge that the shift starts from.
     @(negedge ring_clk);
@@ -390,12 +393,53 @@ module aln_tb;
     cfg_load = 1'b1;
     load_edge = $realtime + RING_PERIOD_NS / 2.0;
 
-    // release mid-way between the last core edge before R and the next
     @(posedge core_clk);
     while ($realtime + core_period < load_edge)
       @(posedge core_clk);
+  endtask
+
+  // A load in a core reset whose toggle leaves the core's two-stage synchronizer on the last reset edge. The
+  // load edge R and the rise of core_rst_n both fall near the middle of one core period, so the two core edges
+  // after R are reset edges at any core period, and only the copy on the first clock after reset brings the word.
+  task automatic core_reset_load(int clip, logic [RING_W-1:0] word);
+    realtime load_edge;
+    wait (result_next >= clip);
+    core_reset_assert(clip, 1'b1, clip);
+    mid_core_load(word, load_edge);
+
+    // release mid-way between the last core edge before R and the next
     #(core_period / 2.0);
     core_rst_n = 1'b1;
+    @(negedge ring_clk);
+    cfg_load = 1'b0;
+  endtask
+
+  // A load whose edge R falls mid-way between two core edges, with the clip's first rectangle offered half a
+  // period before the first core edge after R. The rasterizer is idle, so it takes the rectangle on that edge,
+  // two edges before the crossed toggle can renew the pending copy, and the clip keeps the old word.
+  task automatic load_at_start(int clip, logic [RING_W-1:0] word);
+    realtime load_edge;
+    real phase;
+    realtime accept_edge;
+    wait (result_next >= clip);
+    mid_core_load(word, load_edge);
+
+    #(core_period / 2.0);
+    phase = (load_edge - core_edge_time) / core_period;
+    if (rect_ready !== 1'b1 || rect_offer || rect_next != clip_start(clip))
+      fail($sformatf("clip %0d cannot start on the first core edge after its load: rect_ready %b, rectangle %0d",
+                     clip, rect_ready, rect_next));
+    rect_data = rect_words[rect_next];
+    rect_valid = 1'b1;
+    rect_offer = 1'b1;
+
+    @(posedge core_clk);
+    accept_edge = $realtime;
+    #(core_period / 4.0);
+    if (rect_next != clip_start(clip) + 1)
+      fail($sformatf("first rectangle of clip %0d not taken on the first core edge after its load", clip));
+    $display("clip %0d: load edge at %0.3f ns, %0.2f core periods after a core edge, first rectangle at %0.3f ns",
+             clip, load_edge, phase, accept_edge);
     @(negedge ring_clk);
     cfg_load = 1'b0;
   endtask
