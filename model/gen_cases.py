@@ -27,6 +27,7 @@ RING_RESET = 2            # ring reset alone
 RING_RESET_LOAD = 3       # ring reset, cfg_load high on the first ring clock after it
 RING_RESET_SHIFT = 4      # ring reset, shift from the first ring clock after it, then cfg_load
 CORE_RESET_LOAD = 5       # core reset, shift and cfg_load, released as the toggle crosses
+LOAD_AT_START = 6         # shift and cfg_load, the clip's first rectangle taken on the next core edge
 
 IDENTITY = model.Config((4095, 0, 0, 0), 0xFF)
 U = model.SUBPIXELS
@@ -192,7 +193,7 @@ class Case:
             core.settle()
         if kind == RING_RESET_LOAD:
             clock(0, 1)
-        if kind in (LOAD, RING_RESET_SHIFT, CORE_RESET_LOAD):
+        if kind in (LOAD, RING_RESET_SHIFT, CORE_RESET_LOAD, LOAD_AT_START):
             word = self.configs[target].pack()
             for index in range(model.RING_BITS):
                 clock((word >> index) & 1, 0)
@@ -211,12 +212,16 @@ class Case:
                 # Both senders restart with this clip: its first rectangle and beat 0 of its window.
                 core.core_reset()
                 pairing.core_reset()
-            if clip["action"] is not None:
-                if clip["action"][0] == CORE_RESET_LOAD:
+            action = clip["action"]
+            if action is not None and action[0] != LOAD_AT_START:
+                if action[0] == CORE_RESET_LOAD:
                     core.core_reset()
                     pairing.core_reset()
-                self.apply(ring, core, clip["action"])
+                self.apply(ring, core, action)
             config = core.start_clip()
+            # The clip has taken its configuration before a load at its start reaches the core.
+            if action is not None and action[0] == LOAD_AT_START:
+                self.apply(ring, core, action)
             rects = [model.decode_rect(word)[0] for word in clip["words"]]
             clip["config"] = config
             clip["result"] = model.clip_result(rects, clip["image"], config, self.lags_h)
@@ -364,6 +369,23 @@ def case_core_reset(lags_h):
     for other in (model.DEFAULT_CONFIG, held):
         if model.clip_result(rects, image, other, lags_h) == loaded:
             raise RuntimeError(f"core reset: the clip after the load gives the same result with {other}")
+
+    # The held word is loaded on a ring edge half a core period before clip 6's first rectangle is taken, so
+    # clip 6 keeps tile 0 alone and clip 7 takes the held word. Clip 6 peaks in tile 5 with the held word, so a
+    # core that copied the word early shows a lag far from tile 0.
+    rects, image = realistic_clip(rng, lags_h, (9, 10), held)
+    start = case.clip(rects, image, (LOAD_AT_START, case.config(held)))
+    rects, image = realistic_clip(rng, lags_h, interior_lag(rng, lags_h), held, expect_peak=False)
+    case.clip(rects, image)
+    case.evaluate()
+    kept = case.clips[start]
+    if kept["config"] != tile0 or case.clips[start + 1]["config"] != held:
+        raise RuntimeError("core reset: the load at clip 6's start does not reach clip 7 alone")
+    if kept["result"].dy > 1 or not kept["result"].edge_y:
+        raise RuntimeError("core reset: the clip that starts with the load does not peak in tile 0")
+    rects = [model.decode_rect(word)[0] for word in kept["words"]]
+    if model.clip_result(rects, kept["image"], held, lags_h) == kept["result"]:
+        raise RuntimeError("core reset: the clip that starts with the load gives its result with the held word")
     return case
 
 
