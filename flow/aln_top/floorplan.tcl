@@ -283,5 +283,13 @@ foreach {index x y edge flip} $tile_places {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
+# PINS
+# Every signal pin is placed and fixed from the plan that make grade-pin-plan
+# took from release 1.1's routed layout, so that a top laid out again keeps the
+# chip's pins and pin order, and the pin placer of the grid stage leaves them.
+source flow/common/grade/pins.tcl
+source flow/aln_top/pins_1200.tcl
+place_planned_pins $pin_plan
+
 report_stage 1_floorplan
 save_stage 1_floorplan
