@@ -369,6 +369,24 @@ run reported them. Each run has a short record beside this file.
      - 0
      - 0
      - SIGNOFF PASS for all eight runs; grade figures equal to grade-07's; DRC windows of the grade 94.1% / 95.3% of signal wire, clean; releases 1.0 and 1.1 with release-04's digests
+   * - bench-07
+     - aln_top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a ring load whose toggle reaches the core on the last reset edge, and a clip started on the core edge after a load: both fail before the mend or with ``after_reset`` stuck at 1, and pass after it; mutants 28 of 30 (control 15 of 20)
+   * - grade-08
+     - aln_top
+     - layout with the mended configuration, sign-off's slack check
+     - -3.0 to +9.7 (grade), +40.4 (1.1)
+     - -20 to 0
+     - +7.2 (FF, grade), +8.4 (FF, 1.1)
+     - 0
+     - 0
+     - the grade's ECO stage moves 459 cells on short input paths to faster flavours; every top places its pins from release 1.1's plan
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
