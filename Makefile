@@ -1025,9 +1025,9 @@ $(GRADE_SOURCE)/design.json: $(GRADE_SOURCE).stamp
 	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SOURCE) < $$patch || exit 1; done
 
 # PIN PLAN
-# The grade keeps release 1.1's pins. Their shapes are taken once from release
-# 1.1's routed layouts into a plan per level, which is committed, and the grade's
-# floorplan places and fixes every pin from it.
+# The grade and every build's top keep release 1.1's pins. Their shapes are taken
+# once from release 1.1's routed layouts into a plan per level, which is
+# committed, and the floorplans place and fix every pin from it.
 PIN_PLAN_BUILD ?= $(ECO)
 
 .PHONY: grade-pin-plan

@@ -268,7 +268,7 @@ the locked benches' use of the period were checked and found sound.
        enters placement at 57.9%, and layout closes 833 ps by flavour and
        sizing. No RTL change was needed.
      - the shares check on the grade's tile (57.9%) and the IR split on the
-       grade's layouts (grade-02, release-05)
+       grade's layouts (grade-02, release-05, release-06)
    * - G2
      - SLVT on whole multiplier and adder cones puts about 270 cells a lag,
        51% of the tile, in SLVT, and about 42% of the whole design, over 28%.
@@ -277,7 +277,7 @@ the locked benches' use of the period were checked and found sound.
        each level and in all. LVT alone was tried and closes the tile only by
        sizing (grade-01).
      - the shares check at each level and in all (grade-02, grade-07,
-       release-05)
+       release-05, release-06)
    * - G3
      - Budgets split from the 943 ps period are not derived again.
        ``scan_en`` to the tiles' shift gates had +103.4 ps at 943 ps (flat),
@@ -288,7 +288,7 @@ the locked benches' use of the period were checked and found sound.
        (*Dresden-ALN plan*, section Budgets at 833 ps), and every flat path
        within 110 ps of failing at 943 ps was listed with its cause and fix.
      - flat timing at 833 ps and both levels' sign-off (grade-01, grade-02,
-       grade-07, release-05)
+       grade-07, release-05, release-06)
    * - G4
      - The 256x32 SRAM's 1.14 mW does not follow 1.0 x 1.2 / 1.06 =
        1.132 mW.
@@ -302,4 +302,4 @@ the locked benches' use of the period were checked and found sound.
      - The top's grade limits set ``max_delay_ns = 0.833``, and the grade's
        constraints bound them at 833 ps in both modes.
      - sign-off's constraint check at the top (grade-02, grade-07,
-       release-05)
+       release-05, release-06)

@@ -11,10 +11,86 @@ block, feed it and time it. What the ports do is specified in *Dresden-ALN
 interface*, and how the sizes were derived in *Dresden-ALN plan*, section
 Floorplan and clocking.
 
-Figures are those of run release-02, the clean build and sign-off of
-release 1.0 at both levels, unless another run is named. Figures that rest on
-the SRAMs' views are marked as estimates, because those views are typical
-only.
+The release for use is 2.1 (run release-06). Its figures that differ from
+release 1.0's are under Release 2.1 below. Every other figure is that of run
+release-02, the clean build and sign-off of release 1.0 at both levels, unless
+another run is named. The tile's figures are those of every release, since
+its layout has not changed. Figures that rest on the SRAMs' views are marked
+as estimates, because those views are typical only.
+
+
+Release 2.1
+===========
+
+Release 2.1 mends the configuration's copy after a core reset. In every
+earlier release a ring load whose toggle left the core's synchronizer on the
+last edge of a core reset was lost, and every later clip ran on the default
+configuration until the next load. Releases 1.0, 1.1, 1.2 and 2.0 are
+withdrawn, and their layouts must not be used.
+
+- The ports behave as *Dresden-ALN interface* specifies, and nothing else at
+  them changes. The core now copies the ring's holding register on the first
+  clock after a core reset from a flag that the reset sets, whatever the
+  toggle does on the last reset edge.
+- Release 2.1 has three builds: release 1.0's function and release 1.1's
+  function at 943 ps, and the 1.2 GHz grade. Each top was laid out again with
+  one register and an OR term more. The outline, the pins and their order,
+  the SRAMs and the tile placements are those of the withdrawn releases, and
+  the tiles are the same byte for byte.
+- The copy on the first clock after a core reset does not wait for the toggle
+  and can meet a load that is changing the holding register. That load's
+  toggle change copies the register again on the 3rd or 4th core edge after
+  the loading ring edge, inside the 256-cycle coverage clear, so no clip takes
+  a torn word.
+
+.. list-table:: The top's figures in release 2.1 (release-06; sign-off unless
+   marked "own check")
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.0's build
+     - release 1.1's build
+     - the grade (833 ps)
+   * - setup slack, SS / TT / FF (ps)
+     - +40.4 / +171.7 / +238.9
+     - +40.4 / +171.7 / +239.0
+     - +9.7 / +106.4 / +155.8
+   * - hold slack, SS / TT / FF (ps)
+     - +27.3 / +15.1 / +8.4
+     - +27.3 / +15.1 / +8.4
+     - +27.9 / +15.2 / +7.2
+   * - flat across both levels, setup SS / hold FF (own check, ps)
+     - +30.1 / +8.2
+     - +30.0 / +8.2
+     - +9.2 / +7.1
+   * - ``core_clk`` skew over the top's registers, SS (own check)
+     - 56.0 ps
+     - 56.1 ps
+     - 35.5 ps
+   * - port registers from the mean arrival, SS (own check)
+     - +21.5 ps
+     - +21.5 ps
+     - -14.4 ps
+   * - static drop, top / both levels
+     - 12.21 mV / 15.36 mV
+     - 12.21 mV / 15.36 mV
+     - 11.54 mV / 15.31 mV
+   * - power at TT, sign-off's workload (estimate)
+     - 117.71 mW
+     - 117.67 mW
+     - 136.70 mW
+   * - standard cells at full load, TT (own check)
+     - 69.58 mW
+     - 69.58 mW
+     - 82.17 mW
+   * - held core reset, of full load (own check)
+     - 95.0% (121.0% from a random start)
+     - 5.2%
+     - 5.4%
+
+The scan chains keep their number and domains. In each build the top's three
+core chains hold 1,804 flops each and the ring chain 114.
 
 
 Release 1.1
@@ -928,8 +1004,8 @@ of the macros). These figures rest on them and are estimates:
 Open items
 ==========
 
-Both levels are signed off (release-02), and no item stands in
-``signoff/pending``. What the chip team must still confirm:
+Both levels of every build of release 2.1 are signed off (release-06), and no
+item stands in ``signoff/pending``. What the chip team must still confirm:
 
 - The bump map is ours. It must be checked against the package, and the top's
   IR drop analysed again on the real map. On ours the top's VDD drop leaves

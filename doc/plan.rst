@@ -1446,7 +1446,9 @@ Pins and outline
 
 The pin placer does not give release 1.1's pins again, so the grade places and
 fixes every signal pin at the floorplan from a pin plan per level, taken from
-release 1.1's routed layouts and committed. The floorplans, the grids and the
+release 1.1's routed layouts and committed. Since release 2.1 the top of every
+build takes its pins from the same plan, because a top that is laid out again
+must keep the chip's pins. The floorplans, the grids and the
 macro positions are release 1.x's. The grade's abstracts are compared with
 release 1.1's for outline, pins, pin order and obstructions.
 

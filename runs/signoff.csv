@@ -48,54 +48,54 @@ aln_top,bench_clip_cycles,5122
 aln_top,bench_lags_h,16
 aln_top,bench_power_from_ns,7831
 aln_top,bench_power_to_ns,22321
-aln_top,cell_area_um2,5043.4
+aln_top,cell_area_um2,5214.1
 aln_top,clip_cycles_margin,38
 aln_top,core_area_um2,115910
 aln_top,die_area_um2,119141
 aln_top,excepted_endpoints,476
 aln_top,exceptions,11
-aln_top,hold_slack_ns,0.009247
+aln_top,hold_slack_ns,0.008392
 aln_top,max_delays_ns,0.943
 aln_top,period_ns,0.943
-aln_top,power_mw,117.932
-aln_top,setup_slack_ns,0.044995
-aln_top,synth_cells,19306
-aln_top,timed_endpoints,31102
-aln_top,wire_length_um,329910
+aln_top,power_mw,117.711
+aln_top,setup_slack_ns,0.040397
+aln_top,synth_cells,19266
+aln_top,timed_endpoints,31107
+aln_top,wire_length_um,344723
 aln_top-eco1,bench_clip_cycles,5122
 aln_top-eco1,bench_lags_h,16
 aln_top-eco1,bench_power_from_ns,7831
 aln_top-eco1,bench_power_to_ns,22321
-aln_top-eco1,cell_area_um2,5048.75
+aln_top-eco1,cell_area_um2,5219.39
 aln_top-eco1,clip_cycles_margin,38
 aln_top-eco1,core_area_um2,115910
 aln_top-eco1,die_area_um2,119141
 aln_top-eco1,excepted_endpoints,476
 aln_top-eco1,exceptions,11
-aln_top-eco1,hold_slack_ns,0.009221
+aln_top-eco1,hold_slack_ns,0.008392
 aln_top-eco1,max_delays_ns,0.943
 aln_top-eco1,period_ns,0.943
-aln_top-eco1,power_mw,117.891
-aln_top-eco1,setup_slack_ns,0.044992
-aln_top-eco1,synth_cells,19201
-aln_top-eco1,timed_endpoints,31102
-aln_top-eco1,wire_length_um,329794
+aln_top-eco1,power_mw,117.672
+aln_top-eco1,setup_slack_ns,0.040433
+aln_top-eco1,synth_cells,19416
+aln_top-eco1,timed_endpoints,31107
+aln_top-eco1,wire_length_um,344663
 aln_top_1200,bench_clip_cycles,5122
 aln_top_1200,bench_lags_h,16
 aln_top_1200,bench_power_from_ns,6926
 aln_top_1200,bench_power_to_ns,19726
-aln_top_1200,cell_area_um2,5088.96
+aln_top_1200,cell_area_um2,5022.47
 aln_top_1200,clip_cycles_margin,38
 aln_top_1200,clip_rate_khz,234.377
 aln_top_1200,core_area_um2,115910
 aln_top_1200,die_area_um2,119141
 aln_top_1200,excepted_endpoints,476
 aln_top_1200,exceptions,11
-aln_top_1200,hold_slack_ns,0.006449
+aln_top_1200,hold_slack_ns,0.007195
 aln_top_1200,max_delays_ns,0.833
 aln_top_1200,period_ns,0.833
-aln_top_1200,power_mw,137.22
-aln_top_1200,setup_slack_ns,0.000922
-aln_top_1200,synth_cells,19912
-aln_top_1200,timed_endpoints,31102
-aln_top_1200,wire_length_um,333478
+aln_top_1200,power_mw,136.696
+aln_top_1200,setup_slack_ns,0.00968
+aln_top_1200,synth_cells,19961
+aln_top_1200,timed_endpoints,31107
+aln_top_1200,wire_length_um,326538
