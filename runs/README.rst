@@ -387,11 +387,21 @@ run reported them. Each run has a short record beside this file.
      - 0
      - 0
      - the grade's ECO stage moves 459 cells on short input paths to faster flavours; every top places its pins from release 1.1's plan
+   * - release-06
+     - both
+     - clean clone of c11769b: sign-off of all three builds with the record, the grade's with --release too, own checks on all three, the grade's hand-off views, DRC seeds of release 1.1's and the grade's tops, layout digests
+     - +43.0 / +40.4 (943 ps), +37.8 / +9.7 (833 ps)
+     - 0
+     - +8.2 / +8.4, +8.9 / +7.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS for all six levels; a first attempt at a67f07a failed the grade's LEF comparison (pins moved); DRC windows 92.2% / 91.9% of the tops' signal wire, clean
 
 Pictures: ``aln_tile_placed.png`` and ``aln_top_placed.png``, made by the flow
 from the placed databases.
 ``aln_tile_routed.png`` and ``aln_top_routed.png`` are made from the final
 databases, ``aln_tile_eco1_routed.png`` and ``aln_top_eco1_routed.png`` from
 those of the ECO (release-03), and the ``*_1200_*`` pictures from the grade's
-(grade-07; release-05 drew the same). Short excerpts of the sign-off runs'
-printed summaries are kept in ``signoff-excerpts/``.
+(grade-07). The tops' pictures, of every build, are those of release-06's
+layouts. Short excerpts of the sign-off runs' printed summaries are kept in
+``signoff-excerpts/``.
