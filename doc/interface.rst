@@ -367,7 +367,8 @@ The two resets are independent. Each is asynchronous at the pin and used
 synchronously inside, so a domain is in reset from the first rising edge of its
 clock after the pin falls, the first reset edge. The cycle that ends on it is
 the first reset cycle. Outputs take their reset values on that edge, and a
-transfer that completes on it is lost with the rest of the traffic in flight.
+rectangle or image beat transferred on it is lost with the rest of the traffic
+in flight.
 The reset is released inside the block on the second rising edge after the pin
 rises. The first clock after reset is the next rising edge, normally the third
 after the pin rises, or one later when the pin rises close to an edge.
@@ -450,7 +451,7 @@ Ring reset alone (``ring_rst_n`` low, core running):
   the defaults into its pending configuration. That edge also shifts or loads
   as usual.
 - A clip whose first rectangle is accepted from the first ring reset edge up to
-  the 4th ``core_clk`` edge after the first ring clock after the reset takes
+  the 3rd ``core_clk`` edge after the first ring clock after the reset takes
   either its previous configuration or the defaults.
 - Clips in flight keep their own configuration. Core traffic goes on without a
   pause.
